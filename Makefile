@@ -10,6 +10,21 @@ BUILD ?= build
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: help
+SIGNOFF_CONFIG := signoff/pigfish_vtu.toml
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: help test function signoff
 help:
-	@echo "targets: test bench model synth floorplan place cts route final early check-floorplan signoff"
+	@echo "targets: test function bench model synth floorplan place cts route final early check-floorplan signoff"
+
+# CI STEPS
+test:
+	scripts/ci_steps.sh function flow-ci eqcheck early check-floorplan
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+
+# WHOLE SIGN-OFF
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

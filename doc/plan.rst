@@ -1,0 +1,224 @@
+Pigfish-VTU plan
+================
+
+Pigfish-VTU is the vector translation unit of one core of a 96-core virtualized server CPU. It takes one vector load or store op a cycle, finds the 4 KiB guest virtual pages that the op's elements touch, and translates them to host pages through a 2,048-entry combined TLB, an eight-walk nested walk sequencer and a 256-entry partial-walk cache. Ops that wait for walks are held in a 16-entry pending-vector table, which returns issue credits to vector dispatch. The block is one flat level, ``pigfish_vtu``, in ASAP7 at 1.11 GHz (900 ps) at the slow corner (SS, 0.63 V, 100 C), with about 80,000 placed cells and 34 SRAM macros.
+
+What the ports and registers do is specified in the interface note (*Pigfish-VTU interface*). This note is the plan of the implementation: structure, pipeline, memories, clocks, floorplan, power and test, with the sizes and margins derived.
+
+Parameters
+----------
+
+``LANES`` is the number of lookup lanes and the only sizing parameter. The plan is 4, and 2 to 4 is accepted. It sets the pages translated per cycle, the width of the translation port and most of the logic in the splitter, the crossbars and the output queue. The first synthesis counted the cells at ``LANES = 4`` (see the runs record), so the block is built with 4 lanes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - module
+     - contents
+   * - page splitter
+     - ``vtu_splitter``
+     - request register, decode, page groups of up to ``LANES`` pages a cycle, two parked op contexts, the acceptance rule, the context and invalidation links, sweep and reset sequencing
+   * - lane crossbars
+     - ``vtu_lane_xbar``, ``vtu_return_xbar``
+     - lane-to-bank request crossbar; bank-to-lane result crossbar with the permission check
+   * - TLB bank (4)
+     - ``vtu_tlb_bank``
+     - 4 tag and 4 data macros, 4-way compare and way select, pseudo-LRU state in flops, fill probe and write, sweep, its clock gate
+   * - output queue
+     - ``vtu_xlat_out``
+     - group queue, fill-return queue, port registers, remaining-page counters, credit register
+   * - pending-vector table
+     - ``vtu_pvt``
+     - 16 op entries with missed-page masks and per-slot waits, walk allocation, fill-return beats
+   * - walk sequencer
+     - ``vtu_walker``
+     - 8 walk slots, L2 read port, fault decode, splintering, TLB and cache fill requests
+   * - partial-walk cache
+     - ``vtu_pwc``
+     - 2 macros of 64 words, 4 ways of 64 sets, pseudo-LRU
+   * - registers
+     - ``vtu_apb_regs``
+     - APB4 slave in the ``pclk`` domain, control shadow and counter snapshot crossings, counters
+   * - wrappers
+     - ``vtu_sram_128x64``, ``vtu_sram_64x256``, ``vtu_clock_gate``, ``vtu_sync``
+     - the only places where macros, clock gate cells and synchronizers are instantiated
+
+Hit pipeline
+------------
+
+Cycle 0 is the cycle of acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - ACC
+     - request register, pending-vector table entry taken from the entry offered this cycle
+   * - 1
+     - DEC
+     - malformed check, page count ``P``, direction, stride multiples, the first group's pages; the entry is written and its remaining-page counter set to ``P``
+   * - 2
+     - GEN
+     - group cut at the first repeated bank, lane-to-bank crossbar, macro address and enables of every addressed bank
+   * - 3
+     - CMP
+     - macro read, compare of 4 ways, way select, bank result register, pseudo-LRU update
+   * - 4
+     - MRG
+     - bank-to-lane crossbar, permission check, hits to the output queue, misses marked in the entry
+   * - 5
+     - OUT
+     - translation beat on the port
+
+The read, the 61-bit compare and the way select end in a register in the bank channel, so the longest lookup path is macro clock-to-data (218 ps, 240 ps with the 10% derate of the typical-only view) plus about 200 ps of compare and select. The permission check and the lane mux follow in MRG.
+
+``P`` is found in DEC without address adders. For ``|stride|`` below 4096 it is ``((off + (count-1)|stride|) >> 12) + 1``, an 18-bit product and a 19-bit add. For larger strides it is the element count. The bank is page bit [1:0], so ``LANES`` consecutive pages fall in different banks and contiguous ops never conflict. For large strides GEN forms the group from precomputed stride multiples, cuts it at the first repeated bank and advances the op by the number of pages issued.
+
+Acceptance and GEN order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+GEN has one slot a cycle, given in this order: the first group of the op in DEC, fill read and write slots, an idle slot asked for by the output queue, sweep slots, then parked groups, oldest first. An op whose first group leaves GEN with pages left parks in one of two contexts. Because a newly decoded op always takes GEN at acceptance+2, its first translation is on the port 5 cycles after acceptance, or 6 when a fill-return beat holds the port for one cycle.
+
+``req_ready`` comes from a register, so it is computed a cycle ahead and cannot see whether an op is accepted in the cycle in which it is computed. It is raised for cycle ``t+1`` only when all of these hold at ``t``:
+
+* no reset, clearing sweep, pending invalidation or context change, and the control shadow is loaded;
+* the pending-vector table can offer an entry in ``t+1`` even if the one offered at ``t`` is taken;
+* no fill gap or idle slot is pending, and the group queue holds at most one beat;
+* simulating GEN slots ``t+1`` (the op in DEC), ``t+2`` (an op that may be accepted at ``t``, taken to have unlimited groups) and ``t+3`` (the new op), at most one other op still holds a parked context when the new op's first group leaves GEN.
+
+The last rule keeps GEN busy in every cycle for streams of ops of any length, where the simpler rule of the first plan (no parked groups left) lost a cycle in five on 8-page ops. A simulation of the rule over streams of 1 to 16 groups an op showed GEN in use every cycle, first groups always at acceptance+2 and no third parked op.
+
+A stall on ``xlat_ready`` leaves beats in the group queue. While the queue holds more than one beat, ``req_ready`` is low and parked groups wait, so GEN idles and the queue drains before another op is accepted. An op accepted afterwards therefore meets an empty queue and keeps the 6-cycle bound.
+
+Fill-return beats wait behind group beats. When one has waited 8 cycles, the output queue asks for one idle GEN slot, which drops ``req_ready`` for a cycle and opens a hole at the port three cycles later. A walk fault, which writes nothing and makes no fill gap, is therefore never starved by a stream of hits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 26 46
+
+   * - macro
+     - count
+     - use
+     - word
+   * - ``fakeram7_128x64``
+     - 16
+     - tag, bank b way w, set = page [8:2]
+     - valid, global, guest mapping size (2 bits), VMID 16, ASID 16, guest page tag [35:9] 27 bits
+   * - ``fakeram7_128x64``
+     - 16
+     - data, beside its tag macro
+     - host page 36, guest read, write and user, host read and write, attributes 4
+   * - ``fakeram7_64x256``
+     - 2
+     - partial-walk cache, set = guest-physical page [5:0]
+     - two ways, each valid, VMID 16, guest-physical page tag [35:6] 30 bits, host page 36
+
+The compare reads 61 stored bits: valid, global, the 27-bit tag, VMID and ASID, with ASID ignored for a global entry. Macros have no write mask, so a fill writes whole words, and a cache fill rewrites the other way of its word as it read it. The kit ships only empty stubs for both macros, so the project has its own behavioural models. The Liberty views are typical-only, so every macro instance carries a 10% derate, and figures that rest on them are estimates.
+
+Miss, fill and invalidation
+---------------------------
+
+* MRG marks a missed page in its entry's missed-page mask. The table picks one marked page a cycle, recomputes its page number from the entry's address, stride and page index, and offers it to the walker, which joins it to an open slot walking the same page, gives it a free slot, or refuses it (the page stays marked). Misses never stop GEN.
+* A slot reads the partial-walk cache for each guest table page, walks the host tables on a miss, and fills the cache. It has at most one read outstanding, and ``l2_rsp_ready`` is high outside reset. A response for a slot with nothing outstanding is dropped.
+* The walker decides walk faults only and keeps the merged permissions. Each waiter's own load, store and privilege check is made when its fill-return beat is built, as in MRG, so a load and a store that share a walk each get their own result.
+* A finished walk keeps its result in its slot until every waiter has its beat and the fill step has ended: written, not written for a walk fault or ``FILL_DIS``, or (B stepping) suppressed.
+* A fill drops ``req_ready`` for two cycles and uses the two GEN slots that this frees to read the set and write the way that holds the same page, else an invalid way, else the pseudo-LRU victim. A page is never held twice.
+* A pending invalidation drops ``req_ready`` before ``inv_ready`` rises, so no op is accepted at or after its transfer until the sweep ends. From the cycle in which ``inv_ready`` is high until the sweep ends, no walk starts, no cache lookup is made and no fill is written, and at the transfer every busy slot closes to joining. The sweep starts once the first groups of the ops accepted before it have left GEN and covers the 128 sets of all four banks together, a read and a write cycle for each set (256 cycles), and the cache for the kinds all and VMID.
+* A context change waits for all work to finish, as specified in the interface note.
+
+The A stepping writes fills of walks begun before an invalidation after its sweep. This is the erratum of the interface note. The B stepping adds one flag, set when an invalidation transfers while any slot is busy and cleared when none is, which blocks TLB and cache fill writes while set.
+
+The miss and invalidation protocol was model-checked before the table and walker RTL was written (*Pigfish-VTU protocol model*).
+
+Clocks and resets
+-----------------
+
+* ``clk`` drives everything but the APB registers. ``pclk`` drives the APB side of ``vtu_apb_regs`` only. The two are asynchronous.
+* ``CTRL`` crosses to a core shadow by a four-phase handshake whose data is the ``CTRL`` register itself, held because a write waits while a transfer runs. The counters cross back as snapshots by a second four-phase handshake, copied into ``pclk`` registers when the synchronized acknowledge rises. Both are qualified by two-flop synchronizers. Their paths are bounded by ``set_max_delay`` of one core period.
+* Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each reset pin feeds a two-flop synchronizer in its own domain, and nothing else. The synchronized core reset also opens every clock gate, so registers behind a gate see their reset.
+* ``rst_n`` must be low for 8 ``clk`` cycles: 2 for the synchronizer, 1 for the gate enable, 1 for the reset edge, and margin for the L2 and dispatch partners reset by the same pin. ``presetn`` must be low for 4 ``pclk`` cycles: 2 for the synchronizer and 2 for the request flop to fall before ``CTRL`` is cleared, so that ``CTRL`` never changes while the core may sample it.
+* Each TLB bank, its registers and its 8 macros sit behind one clock gate, enabled while the bank is addressed in GEN and while its CMP and MRG stages are busy, during fills, sweeps and the synchronized reset. The gate's test enable is ``scan_en``. Macro enables are forced off while ``scan_en`` is high, so shift never writes a macro.
+* In ``shift`` mode ``clk`` and ``pclk`` both carry the 10 ns tester clock, in phase. Chains that change domain get a lockup latch.
+
+Floorplan
+---------
+
+The outline is an L in a bounding box of 264.384 by 190.08 um (1.39:1), with the top-right corner from (144.288, 105.84) notched out for the core's load-store queue. The notch is 120.096 by 84.24 um, 20.1% of the box. The die is the bounding box. The notch has no rows, a hard placement blockage and routing blockages on every layer, and the grid stops at its edges.
+
+.. list-table:: Area at the start
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - um2
+   * - bounding box 264.384 x 190.08
+     - 50,254
+   * - notch 120.096 x 84.24
+     - 10,117
+   * - L outline
+     - 40,137
+   * - 32 macros of 16.72 x 21.6
+     - 11,557
+   * - 2 macros of 33.25 x 46.8
+     - 3,112
+   * - standard cells at 62% utilization (0.62 x 40,137 - 14,669)
+     - 10,216
+
+* A bank block is a column of its 4 tag macros, flipped so that their pins face right, a 16 um channel, and a column of its 4 data macros facing left: 49.44 by 86.4 um. The compare, way select, result register and pseudo-LRU state sit in the channel, within 8 um of every macro pin.
+* Banks 0 and 1 hang from the top edge of the left part (x 15.12 and 79.49, y 103.68 to 190.08). Banks 2 and 3 sit in the bottom-right corner (x 150.55 and 214.944, y 0 to 86.4), bank 3 flush with the right edge. Their channels lie 80 to 160 um from the inner corner, which sets the GEN and MRG wire budgets below.
+* Macro origins sit on multiples of 2.16 um in y, the least common multiple of the 0.27 um row and the 0.048 um M4 pitch, so every macro pin lies on an M4 track. Macros use only N and FN orientation. Macros sit flush with an edge or at least 14 um from it and from each other, because narrower rows get no taps.
+* The two cache macros face each other across a 16 um channel in the bottom-left corner (x 0 to 82.5, y 0 to 46.8). The walker sits to their right (x 82.5 to 150), above the walk pins, which take x 85 to 146 of the bottom edge.
+* The splitter, crossbars, table, output queue and credit register sit around the notch's inner corner, where the request and translation pins are. The request register and DEC fill the 15.36 um gap between bank 1 and the request pins, and the output registers the 19.44 um strip between banks 2 and 3 and the translation pins. The APB, context and invalidation registers sit along the left edge above the cache, whose pins take y 47 to 190 of that edge.
+* The top arm must be at least 141 um wide (two bank blocks and three 14 um gaps) and the bottom-right arm at least 106 um high (a bank block and the output strip). At 62%, 1.4:1 and a fifth notched this holds with about 9,000 um2 of standard cells or more. The outline is recomputed from the placed cell area of the frozen RTL and then frozen.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins, and an M8 and M9 mesh carrying the block's supply pins. Signals use M1 to M7. The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for each ``64x256`` macro, fed from the block's supply pins as chip integration feeds them. The macros alone draw 106 mW, 168 mA at 0.63 V.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - path, SS with derates
+     - estimate
+   * - GEN: register, group cut, crossbar, 150 um to a bank, 8 macro inputs, setup 50
+     - about 450 ps
+   * - CMP: macro clock to data 240, compare 120, way select 40, setup
+     - about 480 ps
+   * - MRG: 160 um from a bank, lane mux, permission check
+     - about 300 ps
+   * - ``xlat_ready`` after its 405 ps budget: output register load enables and freed-entry count
+     - 468 ps
+   * - ``l2_req_ready`` after its 495 ps budget: walker request register enable
+     - 378 ps
+   * - ``disp_credit`` from the corner register to the left-edge pin after its 450 ps budget
+     - 423 ps
+   * - cycle after 27 ps of setup uncertainty
+     - 873 ps
+
+Test and spares
+---------------
+
+* Full scan, 16 chains balanced within 10 flops, stitched by location after the first global placement, with ``scan_in``, ``scan_out`` and ``scan_en`` declared in the RTL. No chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+* Spare groups on a grid whose pitch keeps every row site within 25 um of a group, together at least 3% of standard-cell area. A group holds NAND2, NOR2, inverters, AOI22, OAI22, AO22 (with an inverter it serves as a mux, because the library has no MUX2), XOR2 and a buffer, with tied inputs. Spare scan flops of both domains sit on clock leaves of their domain and on the chains, with D tied. The core spares for the B stepping sit on ungated ``clk`` leaves beside the walker and the control shadow, and the ``pclk`` spares in the APB region.
+
+B stepping
+----------
+
+Both changes are made with spares and metal only: the fill-suppression flag (one flop and about 10 gates on the fill write enables) and ``CTRL`` bit 7, which forces cache misses (one flop in each domain and about 6 gates). Their RTL is a patch in ``eco/`` that make applies to a copy of the A RTL, and the layout change is a script that rewires spares on the routed A database. The base layers of the two GDS files must be equal.
