@@ -16,10 +16,10 @@ module vtu_pwc
   input  logic [35:0]       pwc_fill_gpa,
   input  logic [35:0]       pwc_fill_hpa,
   output logic              pwc_fill_ready,
-  input  logic              pwc_sweep_start,
-  input  logic              pwc_clear_start,
+  input  logic              sweep_start,
+  input  logic              clear_start,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  inv_t              sweep,                  // only the kind and VMID apply here
+  input  inv_t              inv_q,                  // only the kind and VMID apply here
   /* verilator lint_on UNUSEDSIGNAL */
   output logic              pwc_busy
 );
@@ -74,21 +74,21 @@ module vtu_pwc
       lookup_check <= 1'b0;
     end else begin
       lookup_check <= take_lookup;
-      if (pwc_sweep_start) begin
+      if (sweep_start) begin
         sweep_pending <= 1'b1;
       end
-      if (pwc_clear_start) begin
+      if (clear_start) begin
         clear_pending <= 1'b1;
       end
       case (state)
         IDLE: begin
           set_count <= '0;
           if (clear_pending) begin
-            clear_pending <= pwc_clear_start;
+            clear_pending <= clear_start;
             state <= CLEAR;
           end else if (sweep_pending) begin
-            sweep_pending <= pwc_sweep_start;
-            state <= sweep.kind == INV_VMID ? SWEEP_READ : CLEAR;
+            sweep_pending <= sweep_start;
+            state <= inv_q.kind == INV_VMID ? SWEEP_READ : CLEAR;
           end else if (take_fill) begin
             state <= FILL_CHOOSE;
           end
@@ -210,7 +210,7 @@ module vtu_pwc
     for (int w = 0; w < WAYS_PWC; w++) begin
       way_equal[w] = stored[w].valid & (stored[w].vmid == request_vmid) & (stored[w].tag == request_tag);
       way_hit[w] = lookup_check & way_equal[w];
-      sweep_match[w] = stored[w].vmid == sweep.vmid;
+      sweep_match[w] = stored[w].vmid == inv_q.vmid;
       hit_hpa |= stored[w].hpa & {36{way_hit[w]}};
     end
   end
