@@ -9,6 +9,8 @@ BUILD ?= build
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tools/sim.mk
+-include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/pigfish_vtu.toml
 SIGNOFF_JOBS ?= 8
