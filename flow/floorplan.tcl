@@ -1,0 +1,209 @@
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# MACRO BLOCKS
+# A bank is a column of four tag macros, a 16 um channel and a column of four
+# data macros. Gaps between macros and edges are 0 or at least 14 um, because
+# narrower rows get no taps.
+set tag_master [[ord::get_db] findMaster fakeram7_128x64]
+set cache_master [[ord::get_db] findMaster fakeram7_64x256]
+set ram_width [expr {[$tag_master getWidth] / double($dbu)}]
+set ram_height [expr {[$tag_master getHeight] / double($dbu)}]
+set cache_width [expr {[$cache_master getWidth] / double($dbu)}]
+set cache_height [expr {[$cache_master getHeight] / double($dbu)}]
+set channel 16.0
+set bank_width [expr {2 * $ram_width + $channel}]
+set bank_height [expr {4 * $ram_height}]
+
+# Banks 0 and 1 hang from the top edge. Bank 1 stops 15.36 um short of the
+# request pins, which leaves room for the request register and DEC.
+set bank0_x 15.12
+set bank1_x 79.488
+set request_strip 15.36
+set notch_x [expr {$bank1_x + $bank_width + $request_strip}]
+
+# Banks 2 and 3 stand on the bottom edge, bank 3 flush with the right edge and
+# bank 2 14.952 um from it on the site grid. The output registers fill a
+# 19.44 um strip between them and the translation pins.
+set output_strip 19.44
+set notch_y [expr {$bank_height + $output_strip}]
+
+# OUTLINE
+# The L holds the synthesized cells and the macros at the starting utilization.
+# With the notch corner fixed by the banks and the box at 1.39:1, the L area
+# W*H - (W - notch_x)*(H - notch_y) is linear in H.
+set utilization 0.62
+set aspect 1.39
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {($l_area + $notch_x * $notch_y) / ($aspect * $notch_y + $notch_x)}]
+
+# The height is a multiple of 2.16 um, the least common multiple of the row and
+# the M4 pitch, so that macros hung from the top edge keep their pins on M4 tracks.
+# The width is a multiple of 0.432 um, the sites' and the M5 pitch's.
+set height [expr {2.16 * ceil($height / 2.16 - 1e-6)}]
+set width [expr {0.432 * ceil($aspect * $height / 0.432 - 1e-6)}]
+set bank3_x [expr {$width - $bank_width}]
+set bank2_x [expr {$bank3_x - 14.952 - $bank_width}]
+set banks_top [expr {$height - $bank_height}]
+set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+set notch_share [expr {($width - $notch_x) * ($height - $notch_y) / ($width * $height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, box %.3f x %.3f um, L %.0f um2, notch %.1f%%, utilization %.1f%%" \
+    $cell_area $macro_area $width $height $l_area [expr {100 * $notch_share}] [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+
+# The bottom banks must stay in the bottom-right arm and the top banks clear of
+# the cache. Otherwise the design is too small for this arrangement, and bank 1
+# moves to the bottom strip beside bank 2, which is a new floorplan.
+if {$bank2_x < $notch_x || $banks_top < $cache_height + 14.0} {
+    error "floorplan: the banks no longer fit the L at [format %.0f $cell_area] um2 of cells; redraw the floorplan"
+}
+
+# DIE AND ROWS
+# The die is the bounding box. Rows in the notch are cut back to its left edge.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $notch_bottom} continue
+    set site [$row getSite]
+    set sites [expr {($notch_left - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# NOTCH
+# The notch belongs to the load-store queue: no cells, no wires, no grid. The
+# routing obstructions start 0.144 um inside it, so that the rails along its
+# edges stay whole and the pins there keep their spacing.
+create_blockage -region [list $notch_x $notch_y $width $height]
+set keep_out [list [expr {$notch_x + 0.144}] [expr {$notch_y + 0.144}] $width $height]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        create_obstruction -region $keep_out -layer [$layer getName]
+    }
+}
+
+# MACROS
+# Tag macros are flipped (MY, DEF FN) so that their pins on the left edge face
+# the channel, data macros face it unflipped. Way 0 sits at the bank's open end.
+# Netlist names escape their brackets, which the patterns below leave out.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ ""} $name]
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.g_way\[(\d+)\]\.u_(tag|data)\.u_ram$} $plain -> bank way kind]} {
+        set x [lindex [list $bank0_x $bank1_x $bank2_x $bank3_x] $bank]
+        if {$bank < 2} {
+            set y [expr {$banks_top + $way * $ram_height}]
+        } else {
+            set y [expr {(3 - $way) * $ram_height}]
+        }
+        if {$kind eq "tag"} {
+            set orient MY
+        } else {
+            set x [expr {$x + $ram_width + $channel}]
+            set orient R0
+        }
+    } elseif {[regexp {^u_pwc\.g_sram\[(\d+)\]\.u_sram\.u_ram$} $plain -> index]} {
+        # The two cache macros face each other across a 16 um channel.
+        set y 0.0
+        if {$index == 0} {
+            set x 0.0
+            set orient MY
+        } else {
+            set x [expr {$cache_width + $channel}]
+            set orient R0
+        }
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "floorplan: no place for macro $name"
+    } else {
+        continue
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus LOCKED
+}
+
+# PINS
+# Each group is spread from a start point along one edge, one pin every pitch.
+# A pin is 0.288 um long and lies inside the L, against its edge.
+set pin_length 0.288
+proc place_pin_group {ports edge start pitch} {
+    upvar notch_x notch_x notch_y notch_y pin_length pin_length
+    set half [expr {$pin_length / 2}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$start + $index * $pitch}]
+        switch $edge {
+            left        { set layer M4; set location [list $half $along] }
+            request     { set layer M4; set location [list [expr {$notch_x - $half}] $along] }
+            bottom      { set layer M5; set location [list $along $half] }
+            translation { set layer M5; set location [list $along [expr {$notch_y - $half}]] }
+        }
+        if {$layer eq "M4"} {
+            set size [list $pin_length 0.024]
+        } else {
+            set size [list 0.024 $pin_length]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+        incr index
+    }
+}
+
+proc ports_of {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+            if {$port ni $names} {
+                lappend names $port
+            }
+        }
+    }
+    return $names
+}
+
+# The translation and request pins sit on the notch's inner edges, starting at
+# the corner where the splitter and the output queue are placed.
+place_pin_group [ports_of {req_valid req_ready req_*}] request [expr {$notch_y + 1.008}] 0.48
+place_pin_group [ports_of {xlat_valid xlat_ready xlat_*}] translation [expr {$notch_x + 1.008}] 0.432
+
+# The walk port takes x 85 to 146 of the bottom edge, below the walker.
+place_pin_group [ports_of l2_*] bottom 86.4 0.48
+
+# Left edge, above the cache: APB lowest, then scan and reset, the clock at the
+# middle of the edge, the credit just below the top banks, context and
+# invalidation beside bank 0.
+set left_start [expr {$cache_height + 0.72}]
+place_pin_group [ports_of {pclk presetn apb_*}] left $left_start 0.384
+place_pin_group [ports_of {scan_en scan_in* scan_out* rst_n}] left [expr {$left_start + 35.52}] 0.288
+place_pin_group clk left [expr {$height / 2}] 0
+place_pin_group [ports_of disp_*] left [expr {$banks_top - 4.32}] 0.768
+place_pin_group [ports_of {ctx_* inv_*}] left [expr {$banks_top + 1.44}] 0.384
+
+# TAPS
+# Rows stop 1 um short of the macros, and every row piece gets a tap within
+# 25 um, inside the kit's 30 um.
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -distance 25 -halo_width_x 1.0 -halo_width_y 1.0
+
+source $::env(FLOW_DIR)/pdn.tcl
+source $::env(FLOW_DIR)/scan.tcl
+swap_scan_flops
+
+save_stage floorplan

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+# The channels need room for the crossbar and way-select buses, so the target
+# density stays near the L's utilization.
+global_placement -timing_driven -routability_driven -density 0.65
+
+# SPARES AND SCAN CHAINS
+# Spare flops go in first, so that the chains pick them up.
+insert_spares $reports/spares.txt
+stitch_scan_chains 16 $reports/scan_chains.txt
+
+# The spares hold their grid places through the second placement, which
+# would else gather them towards nothing, and are then legalized where they are.
+set spares [lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+global_placement -incremental -timing_driven -routability_driven -density 0.65
+foreach inst $spares {
+    $inst setPlacementStatus PLACED
+}
+
+# REPAIR
+# The scan enable gets its buffer tree here, as it is left free in the flow.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_paths.txt
+report_worst_slack -max > $reports/place_slack.txt
+report_tns >> $reports/place_slack.txt
+report_design_area > $reports/place_area.txt
+report_cell_usage -verbose > $reports/place_cells.txt
+report_summary place $reports/place_summary.txt
+
+save_stage place
