@@ -1,0 +1,550 @@
+# Holds the placed design and the flow's settings to the floorplan and scan
+# targets of the plan. Run by OpenROAD from the project's root; exits 1 on any
+# miss, and on anything that it cannot read.
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/place.def"}]
+set passed 0
+set failed 0
+
+proc verdict {name misses {detail ""}} {
+    global passed failed
+    if {[llength $misses]} {
+        incr failed
+        puts "FAIL $name: [llength $misses] misses"
+        foreach miss [lrange $misses 0 9] {
+            puts "     $miss"
+        }
+    } else {
+        incr passed
+        puts "PASS $name $detail"
+    }
+}
+
+proc finish {} {
+    global passed failed
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+if {[catch {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_def $def_file
+} message]} {
+    verdict "read $def_file" [list $message]
+    finish
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+# TARGETS
+set edge_gap 14.0
+set macro_y_grid 2.16
+set chains 16
+set chain_spread 10
+set top_layer M7
+set spare_share 3.0
+set spare_reach 25.0
+set start_utilization 0.62
+set max_utilization 72.0
+
+# OUTLINE
+# The notch is the placement blockage at the top-right corner of the die.
+set die [$block getDieArea]
+set width [um [$die xMax]]
+set height [um [$die yMax]]
+set notch ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && ![$blockage isSoft]} {
+        set notch $box
+    }
+}
+set misses {}
+if {$notch eq ""} {
+    lappend misses "no hard placement blockage at the top-right corner"
+} else {
+    set notch_x [um [$notch xMin]]
+    set notch_y [um [$notch yMin]]
+    set share [expr {($width - $notch_x) * ($height - $notch_y) / ($width * $height)}]
+    if {$share < 0.15 || $share > 0.25} {
+        lappend misses [format "notch is %.1f%% of the box, not about a fifth" [expr {100 * $share}]]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+            lappend misses "row [$row getName] reaches into the notch"
+        }
+    }
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && \
+                [um [$box xMin]] - $notch_x <= 0.2 && [um [$box yMin]] - $notch_y <= 0.2} {
+            lappend blocked [[$box getTechLayer] getName]
+        }
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+            lappend misses "no routing obstruction over the notch on [$layer getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+            lappend misses "[$inst getName] lies in the notch"
+        }
+    }
+}
+verdict "outline: L with an empty, blocked notch" $misses [format "(box %.3f x %.3f um)" $width $height]
+if {$notch eq ""} {
+    finish
+}
+set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+
+# UTILIZATION
+# The flow's starting utilization, and the placed one, both on the L.
+set misses {}
+set floorplan_script [read [set channel [open flow/floorplan.tcl]]][close $channel]
+if {![regexp {\nset utilization ([0-9.]+)} $floorplan_script -> setting] || abs($setting - $start_utilization) > 1e-6} {
+    lappend misses "flow/floorplan.tcl does not start at a utilization of $start_utilization"
+}
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * $area / $l_area}]
+if {$utilization > $max_utilization} {
+    lappend misses [format "placed utilization %.1f%% of the L is over %.0f%%" $utilization $max_utilization]
+}
+verdict "utilization on the L" $misses [format "(%.1f%% of %.0f um2 placed, starting at %.0f%%)" $utilization $l_area [expr {100 * $start_utilization}]]
+
+# MACROS
+# Inside the L, N or FN only (tags FN and data N, so that pins face the bank's
+# channel), origins on the 2.16 um grid in y, and 0 or at least 14 um from the
+# die edges, the notch and each other.
+proc gap {low_a high_a low_b high_b} {
+    expr {max($low_b - $high_a, $low_a - $high_b, 0)}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set misses {}
+set boxes {}
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+    if {$orient ni {R0 MY}} {
+        lappend misses "$name is $orient, not N or FN"
+    } elseif {[string match *u_tag.u_ram $name] && $orient ne "MY"} {
+        lappend misses "$name is not flipped (FN), so its pins face away from the channel"
+    } elseif {[string match *u_data.u_ram $name] && $orient ne "R0"} {
+        lappend misses "$name is flipped, so its pins face away from the channel"
+    }
+    set steps [expr {$y0 / $macro_y_grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        lappend misses "$name has its origin at y $y0, off the $macro_y_grid um grid"
+    }
+    if {![string is integer -strict [$box xMin]] || $x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+        lappend misses "$name leaves the die"
+    }
+    if {$x1 > $notch_x && $y1 > $notch_y} {
+        lappend misses "$name reaches into the notch"
+    }
+    set edges [list [list left $x0] [list bottom $y0] [list right [expr {$width - $x1}]]]
+    if {$x1 <= $notch_x} {
+        lappend edges [list top [expr {$height - $y1}]]
+        if {$y1 > $notch_y} {
+            lappend edges [list "notch side" [expr {$notch_x - $x1}]]
+        }
+    } else {
+        lappend edges [list "notch bottom" [expr {$notch_y - $y1}]]
+    }
+    foreach edge $edges {
+        lassign $edge side distance
+        if {$distance > 1e-6 && $distance < $edge_gap - 1e-6} {
+            lappend misses [format "%s is %.3f um from the %s edge" $name $distance $side]
+        }
+    }
+}
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+        lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
+        set distance [expr {max([gap $ax0 $ax1 $bx0 $bx1], [gap $ay0 $ay1 $by0 $by1])}]
+        if {$distance > 1e-6 && $distance < $edge_gap - 1e-6} {
+            lappend misses [format "%s and %s are %.3f um apart" $name_a $name_b $distance]
+        }
+    }
+}
+verdict "macros: orientation, grid and keep-outs" $misses "([llength $macros] macros)"
+
+# PINS
+# Each interface on its edge of the plan, on layers up to the top routing layer.
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set misses {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misses "$name has no pin"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getRoutingLevel]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {$layer > $top_level} {
+        lappend misses "$name is above $top_layer"
+    }
+    if {[string match req_* $name]} {
+        set ok [expr {abs($x1 - $notch_x) < 1e-3 && $y0 >= $notch_y && $y1 <= $height}]
+        set edge "the notch's vertical inner edge"
+    } elseif {[string match xlat_* $name]} {
+        set ok [expr {abs($y1 - $notch_y) < 1e-3 && $x0 >= $notch_x && $x1 <= $width}]
+        set edge "the notch's horizontal inner edge"
+    } elseif {[string match l2_* $name]} {
+        set ok [expr {$y0 == 0 && $x0 >= 85.0 && $x1 <= 146.0}]
+        set edge "the bottom edge at x 85 to 146"
+    } else {
+        set ok [expr {$x0 == 0 && $y0 >= 47.0 && $y1 <= $height}]
+        set edge "the left edge above y 47"
+        if {$name eq "clk" && abs(($y0 + $y1) / 2 - $height / 2) > 5.0} {
+            set ok 0
+            set edge "the middle of the left edge"
+        }
+    }
+    if {!$ok} {
+        lappend misses [format "%s at (%.3f, %.3f) is not on %s" $name $x0 $y0 $edge]
+    }
+}
+verdict "pins: edges and layers" $misses "([llength [$block getBTerms]] ports)"
+
+# ROUTING LAYERS
+# The flow's layer settings and any routed signal wire stay at or below M7.
+set misses {}
+set settings 0
+foreach script [glob flow/*.tcl] {
+    set text [read [set channel [open $script]]][close $channel]
+    foreach {match range} [regexp -all -inline {set routing_layers (M\d+-M\d+)} $text] {
+        incr settings
+        set highest [lindex [split $range -] 1]
+        if {[[[ord::get_db_tech] findLayer $highest] getRoutingLevel] > $top_level} {
+            lappend misses "$script routes up to $highest"
+        }
+    }
+    if {[regexp {set_routing_layers[^\n]*M[89]} $text]} {
+        lappend misses "$script sets routing layers above $top_layer"
+    }
+}
+if {!$settings} {
+    lappend misses "no flow script sets routing_layers"
+}
+set text [read [set channel [open $def_file]]][close $channel]
+set start [string first "\nNETS " $text]
+if {$start >= 0} {
+    set nets [string range $text $start [string first "\nEND NETS" $text $start]]
+    if {[regexp {(ROUTED|NEW) (M8|M9|Pad) } $nets -> how layer]} {
+        lappend misses "a signal wire runs on $layer"
+    }
+}
+unset text
+verdict "routing layers up to $top_layer" $misses
+
+# SCAN CHAINS
+# Each chain runs from scan_in[k] over SI pins, lockup latches, buffers and
+# inverters to scan_out[k]. It is traced on the layout, not taken from the flow.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_buffer $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The scan loads that a net reaches through buffers and inverters.
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set term [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $term eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $term eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[is_buffer $inst]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Whether a flop is the first stage of a synchronizer: fed by a reset pin or by
+# a flop of another clock.
+proc first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] in {rst_n presetn}}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            return [expr {[clock_port [[$source findITerm CLK] getNet]] ne $domain}]
+        }
+        if {![is_buffer $source]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+set misses {}
+set sizes {}
+set on_chain {}
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend misses "scan_in\[$chain\] is missing or open"
+        continue
+    }
+    set net [$port getNet]
+    set count 0
+    set domain ""
+    set last ""
+    set latch_pending 0
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend misses "chain $chain: [llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$chain\]"} {
+                lappend misses "chain $chain ends at $item"
+            }
+            if {$last ne "" && [first_stage $last $domain]} {
+                lappend misses "chain $chain ends on the synchronizer stage [$last getName]"
+            }
+            break
+        }
+        if {$kind eq "latch"} {
+            set latch_pending 1
+            incr lockups
+            set net [[$item findITerm Q] getNet]
+            continue
+        }
+        if {$item in $on_chain} {
+            lappend misses "chain $chain comes back to [$item getName]"
+            break
+        }
+        lappend on_chain $item
+        set here [clock_port [[$item findITerm CLK] getNet]]
+        if {$domain ne "" && $here ne $domain && !$latch_pending} {
+            lappend misses "chain $chain changes from $domain to $here at [$item getName] with no lockup latch"
+        }
+        set latch_pending 0
+        set domain $here
+        set last $item
+        incr count
+        set net [[$item findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend misses "chain $chain stops at [$item getName], whose QN is open"
+            break
+        }
+    }
+    lappend sizes $count
+}
+set flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        lappend misses "[$inst getName] is no scan flop"
+    } elseif {[string match SDFH* $master]} {
+        incr flops
+    }
+}
+if {[llength $on_chain] != $flops} {
+    lappend misses "[expr {$flops - [llength $on_chain]}] of $flops scan flops are on no chain"
+}
+if {[llength $sizes] == $chains} {
+    set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
+    if {$spread > $chain_spread} {
+        lappend misses "chain lengths differ by $spread flops"
+    }
+}
+verdict "scan: $chains chains balanced within $chain_spread flops" $misses \
+    "([join $sizes /] flops, $lockups lockup latches)"
+
+# SCAN ENABLE
+# scan_en reaches every scan flop and clock gate, with its own polarity, through
+# a tree of buffers and inverters in which no net drives more than 64 pins.
+set misses {}
+set reached 0
+set widest 0
+set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+            lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV $kind]}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            if {$inverted} {
+                lappend misses "[$inst getName] gets scan_en inverted"
+            } else {
+                incr reached
+            }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set wanted 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        incr wanted
+    }
+}
+if {$reached != $wanted} {
+    lappend misses "scan_en reaches $reached of $wanted SE pins"
+}
+if {$widest > 64} {
+    lappend misses "a net of the scan_en tree drives $widest pins"
+}
+verdict "scan enable tree" $misses "($reached SE pins, at most $widest pins a net)"
+
+# SPARES
+# Spare cells hold 3% of the standard-cell area, and every row site lies within
+# 25 um of a spare group's centre.
+set misses {}
+set spare_area 0.0
+set cell_area 0.0
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+        set spare_area [expr {$spare_area + $size}]
+        set box [$inst getBBox]
+        dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+        set cell_area [expr {$cell_area + $size}]
+    }
+}
+set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
+if {$share < $spare_share} {
+    lappend misses [format "spares hold %.2f%% of the cell area" $share]
+}
+set reach [expr {$spare_reach * $dbu}]
+set buckets [dict create]
+dict for {group places} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    dict lappend buckets "[expr {int($x / $reach)}],[expr {int($y / $reach)}]" [list $x $y]
+}
+set far 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {2 * $dbu}]} {
+        set column [expr {int($x / $reach)}]
+        set line [expr {int($y / $reach)}]
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$column + $dx}],[expr {$line + $dy}]"
+                if {![dict exists $buckets $key]} continue
+                foreach point [dict get $buckets $key] {
+                    if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$near} {
+            incr far
+            if {$far <= 5} {
+                lappend misses [format "row site at (%.1f, %.1f) is over %.0f um from a spare group" [um $x] [um $y] $spare_reach]
+            }
+        }
+    }
+}
+if {$far > 5} {
+    lappend misses "and [expr {$far - 5}] more row sites out of reach"
+}
+verdict "spares: share and reach" $misses [format "(%d groups, %.2f%% of the cell area)" [dict size $groups] $share]
+
+finish
