@@ -3,19 +3,17 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/pigfish_vtu.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pigfish_vtu.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pigfish_vtu.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
