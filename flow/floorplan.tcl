@@ -47,7 +47,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
+# FLOORPLAN_CELL_AREA freezes the outline at a given cell area, as at RTL freeze.
+set outline_area $cell_area
+if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
+    set outline_area $::env(FLOORPLAN_CELL_AREA)
+}
+set l_area [expr {($outline_area + $macro_area) / $utilization}]
 set height [expr {($l_area + $notch_x * $notch_y) / ($aspect * $notch_y + $notch_x)}]
 
 # The height is a multiple of 2.16 um, the least common multiple of the row and
@@ -60,14 +65,14 @@ set bank2_x [expr {$bank3_x - 14.952 - $bank_width}]
 set banks_top [expr {$height - $bank_height}]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 set notch_share [expr {($width - $notch_x) * ($height - $notch_y) / ($width * $height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, box %.3f x %.3f um, L %.0f um2, notch %.1f%%, utilization %.1f%%" \
-    $cell_area $macro_area $width $height $l_area [expr {100 * $notch_share}] [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+puts [format "floorplan: outline for %.0f um2 of cells; cells %.0f um2, macros %.0f um2, box %.3f x %.3f um, L %.0f um2, notch %.1f%%, utilization %.1f%%" \
+    $outline_area $cell_area $macro_area $width $height $l_area [expr {100 * $notch_share}] [expr {100 * ($cell_area + $macro_area) / $l_area}]]
 
 # The bottom banks must stay in the bottom-right arm and the top banks clear of
 # the cache. Otherwise the design is too small for this arrangement, and bank 1
 # moves to the bottom strip beside bank 2, which is a new floorplan.
 if {$bank2_x < $notch_x || $banks_top < $cache_height + 14.0} {
-    error "floorplan: the banks no longer fit the L at [format %.0f $cell_area] um2 of cells; redraw the floorplan"
+    error "floorplan: the banks no longer fit the L at [format %.0f $outline_area] um2 of cells; redraw the floorplan"
 }
 
 # DIE AND ROWS

@@ -17,6 +17,7 @@ design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 RTL_FILES ?= $(call design_field,files)
 RTL_INCLUDES ?= $(call design_field,inc)
 THREADS ?= 4
+FLOORPLAN_CELL_AREA ?=
 
 # BUILD
 FLOW_BUILD = $(BUILD)/flow
@@ -26,7 +27,7 @@ SYNTH_SDC = constraints/func.sdc
 FLOW_SDC = constraints/func.sdc
 FLOW_DIR = flow
 export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS DONT_USE_CELLS DESIGN_TOP LANES RTL_FILES RTL_INCLUDES THREADS
-export FLOW_BUILD SYNTH_DIR SYNTH_NETLIST SYNTH_SDC FLOW_SDC FLOW_DIR
+export FLOW_BUILD SYNTH_DIR SYNTH_NETLIST SYNTH_SDC FLOW_SDC FLOW_DIR FLOORPLAN_CELL_AREA
 export SYNTH_LIBS = $(SLOW_LIBS)
 
 # A stage runs again only when the content of its inputs changes. Each one
@@ -60,7 +61,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
 
 $(FLOW_BUILD)/floorplan.sums: flow-force | $(SYNTH_NETLIST)
-	$(call input_sums,$(FLOORPLAN_INPUTS),$(CELL_LEFS) $(SLOW_LIBS))
+	$(call input_sums,$(FLOORPLAN_INPUTS),$(CELL_LEFS) $(SLOW_LIBS) $(FLOORPLAN_CELL_AREA))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sums
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)

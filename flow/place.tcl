@@ -37,7 +37,7 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} > $reports/place_paths.txt
 report_worst_slack -max > $reports/place_slack.txt
 report_tns >> $reports/place_slack.txt
 report_design_area > $reports/place_area.txt

@@ -1,13 +1,15 @@
 # SPARE CELLS
-# Spare groups stand on a square grid over the rows, dense enough to hold 3.2%
-# of the standard-cell area and to keep every row site within 25 um of a group.
+# Spare groups stand on a square grid over the rows, dense enough to hold 3.6%
+# of the standard-cell area as it stands after global placement (repair adds a
+# tenth, which leaves over 3% at the end) and to keep every row site within
+# 25 um of a group.
 # Each group has two of each gate, and a tie cell that holds their inputs low.
 # Groups are spread for a reach of 22 um, which leaves 3 um for legalization.
 # Spare scan flops stand beside the walker and the control shadow on clk, and in
 # the APB region on pclk, with D tied; they join the chains like any flop.
 set spare_gates {NAND2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI22x1 AO22x1 XOR2x1 BUFx2}
 set spare_copies 2
-set spare_share 0.032
+set spare_share 0.036
 set spare_reach 22.0
 set spare_flops 4
 
