@@ -36,6 +36,17 @@ proc save_stage {name} {
     set build $::env(FLOW_BUILD)
     write_db $build/$name.odb.partial
     write_def $build/$name.def.partial
+    # Taps, fillers and decaps have no function and stay out of the netlist.
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $build/$name.v.partial
+    file rename -force $build/$name.v.partial $build/$name.v
     file rename -force $build/$name.def.partial $build/$name.def
     file rename -force $build/$name.odb.partial $build/$name.odb
 }
