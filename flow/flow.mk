@@ -17,7 +17,10 @@ design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 RTL_FILES ?= $(call design_field,files)
 RTL_INCLUDES ?= $(call design_field,inc)
 THREADS ?= 4
-FLOORPLAN_CELL_AREA ?=
+# The outline stays at the plan's estimate of 10,000 um2 of cells while the
+# RTL is incomplete, since at less the banks do not fit the L at 62%. Empty,
+# the synthesized area sets it.
+FLOORPLAN_CELL_AREA ?= 10000
 
 # BUILD
 FLOW_BUILD = $(BUILD)/flow
