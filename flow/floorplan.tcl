@@ -146,15 +146,17 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Each group is spread from a start point along one edge, one pin every pitch.
-# A pin is 0.288 um long and lies inside the L, against its edge.
+# Each group is spread from a start point along one edge, one pin every pitch,
+# on the nearest track. A pin is 0.288 um long and lies inside the L, against
+# its edge.
 set pin_length 0.288
 proc place_pin_group {ports edge start pitch} {
     upvar notch_x notch_x notch_y notch_y pin_length pin_length
     set half [expr {$pin_length / 2}]
     set index 0
     foreach port $ports {
-        set along [expr {$start + $index * $pitch}]
+        # M4 and M5 tracks lie 0.012 um past each multiple of 0.048 um.
+        set along [expr {0.012 + 0.048 * round(($start + $index * $pitch - 0.012) / 0.048)}]
         switch $edge {
             left        { set layer M4; set location [list $half $along] }
             request     { set layer M4; set location [list [expr {$notch_x - $half}] $along] }
