@@ -196,7 +196,8 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 verdict "macros: orientation, grid and keep-outs" $misses "([llength $macros] macros)"
 
 # PINS
-# Each interface on its edge of the plan, on layers up to the top routing layer.
+# Each interface on its edge of the plan, on a track of a layer up to the top
+# routing layer.
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set misses {}
 foreach bterm [$block getBTerms] {
@@ -215,6 +216,12 @@ foreach bterm [$block getBTerms] {
     set y1 [um [$box yMax]]
     if {$layer > $top_level} {
         lappend misses "$name is above $top_layer"
+    }
+    set grid [$block findTrackGrid [$box getTechLayer]]
+    set along [expr {[[$box getTechLayer] getDirection] eq "HORIZONTAL" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    set tracks [expr {[[$box getTechLayer] getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    if {[lsearch -sorted -integer $tracks $along] < 0} {
+        lappend misses [format "%s lies off the %s tracks" $name [[$box getTechLayer] getName]]
     }
     if {[string match req_* $name]} {
         set ok [expr {abs($x1 - $notch_x) < 1e-3 && $y0 >= $notch_y && $y1 <= $height}]
