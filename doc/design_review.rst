@@ -1,0 +1,140 @@
+Pigfish-VTU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time, on paper, after the specification was written. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench runs are named by their plusarg (``+test=NAME``) and the section of the run that holds the directed case. The protocol model is the one of *Pigfish-VTU protocol model*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 64-page op at stride 4096 holds GEN for 16 cycles, so a hit op accepted behind it gets its first page after 20 cycles.
+     - high
+     - A newly decoded op's first group goes ahead of parked groups, two parked contexts, and the acceptance rule of the plan keeps a third op from parking.
+     - ``pages`` (multi-group ops followed at once by single-page hits), ``workload`` (``first_page_cycles``), pipeline model
+   * - R2
+     - At stride 8192 the pages of four elements fall in banks 1, 3, 1, 3. Cutting the group after two pages while advancing by four strides loses two pages and the entry never frees.
+     - high
+     - The op advances by the number of pages issued, from stride multiples made in DEC. GEN forms and cuts the group in one cycle.
+     - ``pages`` (bank-conflicting strides 8192, 16384, 12288 and negative)
+   * - R3
+     - A load and a store share the walk of a read-only page. One fault decision for the slot either gives the store a writable page or faults the load.
+     - high
+     - The walker decides walk faults only. Each waiter's check is made when its beat is built. A permission fault does not stop the fill.
+     - ``walks`` (a load and a store share a walk), message model
+   * - R4
+     - No port carries the op's privilege, so a user load of a supervisor page hits.
+     - high
+     - ``req_user`` on the request link, checked on hits and on fill returns.
+     - ``pages`` (user and supervisor ops on user and supervisor pages)
+   * - R5
+     - (a) Fills read and write their bank ahead of lookups, so hits come 7 or 8 cycles late under misses. (b) A cold 64-page op overflows a miss queue and stops GEN.
+     - medium
+     - (a) A fill drops ``req_ready`` for two cycles and uses that gap. (b) Missed pages are marked in the entry and picked from there, so misses never stop GEN.
+     - ``workload``, ``walks`` (a cold 64-page op while hits go on)
+   * - R6
+     - ``xlat_ready`` and ``l2_req_ready`` cannot pass through an input register without doubling beats or halving the rate.
+     - low
+     - Both reach their load enables in the same cycle, with budgets of 468 and 378 ps. The credit register sits near the inner corner.
+     - sign-off timing of those ports; ``credit_loop_cycles``
+   * - R7
+     - The 61-bit compare was counted over 60 bits of fields.
+     - low
+     - The count is of stored bits: valid, global, tag, VMID and ASID.
+     - none needed
+   * - R8
+     - An invalidation with idle slots lets misses of earlier groups start walks that read stale cache entries and fill after the sweep. A walk begun before it fills the cache after the cache sweep. A spare flop on a gated leaf misses its edge.
+     - high
+     - No walk starts, no cache lookup is made and no fill is written from the cycle in which ``inv_ready`` is high until the sweep ends. The B flag blocks cache fills as well. The B spares sit on ungated leaves.
+     - message and pipeline models for A and B; ``invalidate`` (every kind against idle and busy walkers, slow L2)
+   * - R9
+     - Faulting walks and suppressed fills are never written, so under "frees once written" eight faults hold every slot for good.
+     - high
+     - A slot frees once its waiters have the result and its fill step has ended, written or not.
+     - ``walks`` (eight concurrent guest faults, then traffic)
+   * - R10
+     - Bank clock gates closed during reset keep the synchronous resets of bank registers from acting.
+     - high
+     - The synchronized reset opens every clock gate. ``rst_n`` lasts 8 cycles.
+     - four-state check after reset; ``resets`` (``rst_n`` in mid-traffic with fills pending)
+   * - R11
+     - ``rst_n`` alone with a read outstanding: a late response is taken as data of a new walk.
+     - high
+     - The L2 partner is reset by the same pin. The walker drops a response for a slot with nothing outstanding, and the bench's L2 model drops its reads on ``rst_n``.
+     - ``resets``, ``walks`` (stray responses)
+   * - R12
+     - (a) A transfer completes in the two cycles before the reset synchronizer acts. (b) An op in the first cycle of ``ctx_valid`` is accepted in the old context.
+     - medium
+     - (a) The reset takes effect when its synchronizer asserts, and partners share the pin. (b) An op accepted before the context transfer uses the old context. Dispatch sends new-context ops after the transfer.
+     - ``resets`` (each reset alone at its minimum length), ``context`` (an op in the first cycle of ``ctx_valid``)
+   * - R13
+     - The 6-cycle bound also failed under a full miss queue and an invalidation right after a hit op.
+     - high
+     - As R1 and R5, and the sweep starts only after the first groups of earlier ops have left GEN.
+     - ``workload``, ``invalidate`` (invalidations right behind hit ops)
+   * - R14
+     - The floorplan holds at 62% only with about 9,000 um2 of cells.
+     - medium
+     - The arm minimums and the fallback are in the plan. The first placement measured the cell area (runs record).
+     - floorplan check in CI
+   * - R15
+     - Bank 3 ended past the die edge, and banks 0 and 1 put their pins between M4 tracks.
+     - low
+     - Outline 264.384 by 190.08 um, macro origins on multiples of 2.16 um, bank 3 flush at x 214.944.
+     - floorplan check in CI, sign-off macros check
+   * - R16
+     - The spare group listed a MUX2, which ASAP7 lacks.
+     - low
+     - AO22 with an inverter serves as the mux.
+     - spare coverage check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``inv_valid`` and ``req_ready`` are both registered, so an op can be accepted in the cycle after the invalidation's transfer and hit the entry that the sweep is about to remove, or make the sweep wait and break the 6-cycle bound.
+     - high
+     - A pending invalidation first drops ``req_ready``, and ``inv_ready`` rises only when ``req_ready`` is already low.
+     - ``invalidate`` (invalidations right behind hit ops), pipeline model
+   * - S2
+     - A miss of an op accepted before the invalidation starts a walk between the transfer and the sweep, reads an old cache entry and, with no slot busy at the transfer, fills a stale translation in B too.
+     - high
+     - Walk starts and cache lookups are barred from the cycle in which ``inv_ready`` is high until the sweep ends, so no walk can start in the transfer cycle.
+     - message model, ``invalidate`` (every kind against idle walkers)
+   * - S3
+     - A faulting walk writes nothing and makes no fill gap, so its beat waits for ever behind a stream of one-page hits.
+     - high
+     - A fill-return beat that waits 8 cycles asks for one idle GEN slot, which opens a hole at the port.
+     - ``walks`` (eight concurrent guest faults while hits go on), ``stalls``
+   * - S4
+     - With the first acceptance rule, 8-page hit ops reach 800 pages per lane per 1,000 cycles.
+     - medium
+     - The acceptance rule simulates the next three GEN slots and accepts whenever a parked context will be free, which keeps GEN busy every cycle.
+     - ``workload`` (4- and 8-page ops, ``hit_pages_per_kcycle``), pipeline model
+   * - S5
+     - After a reset of one domain alone, ``CTRL`` and its core shadow disagree, and ``presetn`` in mid-transfer changes data that the handshake holds.
+     - medium
+     - After ``rst_n`` the shadow is marked stale and sent again before ``req_ready`` rises. ``CTRL`` is cleared by ``presetn`` only after the request has been low for a cycle, and then sent to the core.
+     - ``resets`` (each reset in each cycle of a ``CTRL`` transfer), four-state check
+   * - S6
+     - After one ``xlat_ready`` stall the output queue stays three beats deep under a stream of hits, and later ops break the 6-cycle bound with ``xlat_ready`` high.
+     - medium
+     - ``req_ready`` is low and parked groups wait while the group queue holds more than one beat, so the queue drains first.
+     - ``stalls`` (one stall followed by a stream)
