@@ -1,0 +1,54 @@
+# OWN CHECKS
+CHECKS_BUILD = $(BUILD)/checks
+SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
+RUN_CHECK = scripts/run_check.sh
+OWN_CHECKS = xprop slvt_share spares scan_shift clock_tree
+
+# The latest layout that the flow has written, and the first with a clock tree.
+LAYOUT_DEF ?= $(or $(firstword $(wildcard $(addprefix $(FLOW_BUILD)/,final.def route.def cts.def place.def))),$(FLOW_BUILD)/place.def)
+CLOCK_TREE_DEF ?= $(or $(firstword $(wildcard $(addprefix $(FLOW_BUILD)/,final.def route.def cts.def))),$(FLOW_BUILD)/cts.def)
+FAST_LIBS ?= $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
+
+# SIMULATION MODELS
+# The kit has Verilog for its RVT cells only, so a netlist's LVT and SLVT cells
+# get generated wrappers of them.
+MACRO_MODELS = models/fakeram7_128x64.sv models/fakeram7_64x256.sv
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS = python3 scripts/cell_models.py --kit-verilog $(PLATFORM_DIR)/verilog/stdcell --liberty $(SLOW_LIBS)
+
+.PHONY: checks checks-selftest slvt_share slvt_share-selftest spares spares-selftest
+
+checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
+	[ $$failed -eq 0 ]
+
+checks-selftest:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check-selftest || failed=$$((failed + 1)); done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) self-tests failed"; \
+	[ $$failed -eq 0 ]
+
+# SLVT SHARE
+slvt_share:
+	@status=0; \
+	$(RUN_CHECK) slvt_share $(CHECKS_BUILD)/slvt_share/synth.log \
+		python3 scripts/slvt_share.py $(SYNTH_NETLIST) --stage synth || status=1; \
+	$(RUN_CHECK) slvt_share $(CHECKS_BUILD)/slvt_share/layout.log \
+		python3 scripts/slvt_share.py $(LAYOUT_DEF) || status=1; \
+	exit $$status
+
+slvt_share-selftest:
+	@python3 scripts/selftest_edit.py slvt-swap $(SYNTH_NETLIST) $(SELFTEST_BUILD)/slvt_swap.v
+	@$(RUN_CHECK) --fails slvt_share "% of cells" $(SELFTEST_BUILD)/slvt_share.log \
+		python3 scripts/slvt_share.py $(SELFTEST_BUILD)/slvt_swap.v --stage slvt_swap
+
+# SPARES
+spares:
+	@$(RUN_CHECK) spares $(CHECKS_BUILD)/spares/spares.log python3 scripts/spares.py $(LAYOUT_DEF)
+
+spares-selftest:
+	@python3 scripts/selftest_edit.py remove-spares $(LAYOUT_DEF) $(SELFTEST_BUILD)/fewer_spares.def
+	@$(RUN_CHECK) --fails spares "no spare flop on pclk" $(SELFTEST_BUILD)/spares.log \
+		python3 scripts/spares.py $(SELFTEST_BUILD)/fewer_spares.def
