@@ -28,15 +28,28 @@ if {[catch {
     fail "cannot load the design: $message"
 }
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
-    read_spef $::env(CLOCK_SPEF)
+set block [ord::get_db_block]
+
+# PARASITICS
+# A routed database is extracted, and one before routing is estimated from
+# placement. Extraction reaches the timer only through a SPEF.
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
+if {$wired} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $report_file].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
-set block [ord::get_db_block]
-
 # PORT REGISTERS
 # Registers that capture from a data input or launch to an output. The scan
 # ports reach every flop and the clock ports are the roots, so they stay out.
@@ -59,9 +72,7 @@ foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
 }
 
 # SINKS
-# Each sink is sorted by its clock and kind. A sink with no clock, or whose
-# clock pin is fed straight from the port or a clock gate, shows that the tree
-# is missing.
+# A clock none of whose sinks hangs on a buffer or inverter has no tree yet.
 set sinks [dict create]
 set unclocked {}
 set buffered [dict create clk 0 pclk 0]
