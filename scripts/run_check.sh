@@ -49,10 +49,13 @@ elif [ $status -ne 0 ] && [[ $result == "CHECK $name PASS"* ]]; then
 fi
 
 if [ "$mode" = check ]; then
+  if [[ $result == "CHECK $name PASS"* ]]; then
+    echo "$result"
+    exit 0
+  fi
   grep "^$name: " "$log" | head -n 20
   echo "$result"
-  [[ $result == "CHECK $name PASS"* ]]
-  exit $?
+  exit 1
 fi
 
 # SELF-TEST

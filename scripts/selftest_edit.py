@@ -40,7 +40,7 @@ def slvt_swap(args):
 
 # DEF EDITS
 def remove_spares(args):
-    """Removes the pclk spare flops and the first 40 spare gate groups, which
+    """Removes the pclk spare flops and the first 60 spare gate groups, which
     stand along the bottom of the die."""
     lines = Path(args.source).read_text().splitlines(keepends=True)
     removed = set()
@@ -49,7 +49,7 @@ def remove_spares(args):
         match = re.match(r"\s+- (spare_(\w+?)_\S+) ", line)
         if match:
             group = match.group(2)
-            if group == "apb" or (group.isdigit() and int(group) < 40):
+            if group == "apb" or (group.isdigit() and int(group) < 60):
                 removed.add(match.group(1))
                 continue
         kept.append(line)
