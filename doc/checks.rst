@@ -1,0 +1,193 @@
+Pigfish-VTU own checks
+======================
+
+Pigfish-VTU is one flat block, ``pigfish_vtu``, with two asynchronous clocks (``clk`` at 900 ps and ``pclk`` at 10 ns), 16 scan chains, spare cells for a metal-only respin and 34 SRAM macros. The sign-off command judges most of its targets. We hold it to the rest with five short checks of our own, listed below. None of them repeats a check of the sign-off command.
+
+Each check prints one line, ``CHECK name PASS|FAIL figure``, names the stage it ran on in parentheses, and fails its make target on FAIL. A check that cannot run (a missing file, a crash, no result line) fails too. ``make checks`` runs all five, ``make NAME`` runs one, and logs go to ``build/checks/``. The commands that run the simulator and the layout tool are described in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 18 24
+
+   * - check
+     - measures
+     - limit
+     - input
+   * - ``xprop``
+     - four-state simulation after both resets: no control output is X or Z, and no data output while its valid is high
+     - none unknown
+     - RTL and the synthesized netlist
+   * - ``slvt_share``
+     - SLVT cells (master ending in ``_SL``) over all standard cells, also by area, fill, tap and decap cells left out
+     - 25% of cells
+     - synthesized netlist and the latest layout
+   * - ``spares``
+     - spare share of standard-cell area, distance from every row site to a spare group, spare flops of both clocks on ungated leaves and on chains
+     - 3%, 25 um
+     - latest layout
+   * - ``scan_shift``
+     - a pattern shifted through every chain of the stitched netlist, chain lengths and balance
+     - no wrong bit, 10 flops
+     - latest layout
+   * - ``clock_tree``
+     - insertion delay and skew at port registers and macro clock pins, per clock, at the slow and fast corners
+     - tree present, every sink clocked
+     - first layout with a clock tree
+
+Four-state run after reset
+--------------------------
+
+The testbench (``scripts/xprop_tb.sv``) holds ``rst_n`` low for 8 ``clk`` cycles and ``presetn`` low for 4 ``pclk`` cycles, with every other input at an idle value: no valid asserted, ``xlat_ready`` and ``l2_req_ready`` high, data and context at 0 and ``scan_en`` low. Checking starts when ``req_ready`` first rises, which marks the end of the clearing sweep and the credit return. It must rise within 400 ``clk`` cycles of ``rst_n`` rising. From then on, every ``clk`` cycle checks ``req_ready``, ``ctx_ready``, ``inv_ready``, ``l2_rsp_ready``, ``xlat_valid``, ``xlat_lane_valid``, ``xlat_last``, ``disp_credit_valid``, ``disp_credit_count``, ``l2_req_valid`` and ``l2_req_id``, and every ``pclk`` cycle checks ``apb_pready`` and ``apb_pslverr``.
+
+After 200 idle cycles the testbench reads the ``ID`` register, sends a malformed op (count 0), which is answered without a lookup, and a one-page op, which misses and starts a walk. This puts each data output on the port once while its valid is high: ``apb_prdata`` with ``apb_pready``, the fields of every valid lane with ``xlat_valid``, and ``l2_req_addr`` with ``l2_req_valid``. The L2 never answers, so the walk stays open until the run ends.
+
+RTL runs use ``tests/models/icg_asap7.sv`` for the clock gate cell, a latch that passes ``ENA | SE`` while ``CLK`` is low, with ``GCLK = CLK & latch``. Netlists run on the kit's cell models with their timing blocks off. The kit has Verilog models for its RVT cells only, while the netlists use LVT and SLVT cells. ``scripts/cell_models.py`` therefore writes, for each LVT or SLVT cell that a netlist uses, a wrapper module that instantiates the RVT model of the same cell, after matching its pins against the cell's Liberty. Tap, fill and decap cells get empty modules. The wrappers are generated under ``build/`` for each run, and no file of the kit is copied.
+
+Spares
+------
+
+Spare cells are the instances whose names begin with ``spare_``, as the placement script names them. The word after the prefix names the group (``spare_12_nand2x1_0``, ``spare_apb_flop_1``). Only groups that hold logic gates count for reach, and a group's place is the mean of its cells' centres. Every site of every row is measured from its centre, except sites under a macro or a placement blockage, so the notch is left out.
+
+A spare flop must reach ``clk`` or ``pclk`` through buffers and inverters only, with no clock gate on the way, and share its clock net with functional flops. Both clocks must have spare flops, and each spare flop must lie on a traced scan chain.
+
+Scan shift
+----------
+
+The chains are traced from the layout's DEF (``scripts/scan_chains.py``): from ``scan_in[c]`` over scan inputs, buffers, inverters and lockup latches to ``scan_out[c]``. The trace gives each chain's length and whether it inverts, since every scan flop's ``QN`` feeds the next scan input. It fails on a chain that forks, stops or loops, and on a scan flop that lies on no chain. The netlist written from the same DEF is then simulated with ``scan_en`` high and ``clk`` and ``pclk`` driven by one 10 ns clock. Each chain gets its own LFSR sequence, and ``scan_out`` is compared bit by bit after the chain's length, for 128 bits or more.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` loads the layout with propagated clocks. A routed layout is extracted with the kit's RC rules, and a layout before routing is estimated from placement. Port registers are the registers reached from a data input or reaching an output. The clock and scan ports are left out, because scan ports reach every flop. For each clock and each kind of sink the report gives the count, the earliest and latest arrival, and the spread of the late arrivals (the skew). The check fails when a sink has no clock, or when no sink of a clock hangs on a buffer or inverter, which means that the tree is missing. The port budgets and the skew limit at port registers are judged by the sign-off command, so this report has no skew limit of its own.
+
+Results
+-------
+
+The figures come from ``make checks`` on the synthesized netlist and on the routed layout (``route``) that the flow writes to ``build/flow/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 56 18
+
+   * - check
+     - stage
+     - figure
+     - result
+   * - ``xprop``
+     - RTL
+     - ``l2_req_id`` unknown from the end of the sweep until the first walk request, ``req_ready`` up 138 cycles after ``rst_n``
+     - FAIL
+   * - ``xprop``
+     - synth
+     - as for the RTL
+     - FAIL
+   * - ``slvt_share``
+     - synth
+     - 3.69% of cells (2,033 of 55,141), 2.53% of area
+     - PASS
+   * - ``slvt_share``
+     - route
+     - 1.61% of cells (1,065 of 66,250), 1.29% of area
+     - PASS
+   * - ``spares``
+     - route
+     - 3.72% of cell area (369.3 of 9,920.9 um2) in 191 groups, farthest site 11.2 um, 8 spare flops on ``clk`` and 4 on ``pclk``, all on chains
+     - PASS
+   * - ``scan_shift``
+     - route
+     - 16 chains of 760 to 761 flops (spread 1), 889 bits shifted, none wrong
+     - PASS
+   * - ``clock_tree``
+     - route
+     - see the table below
+     - PASS
+
+.. list-table:: Clock tree after routing, extracted (ps)
+   :header-rows: 1
+   :widths: 12 24 10 18 18 18
+
+   * - clock
+     - sinks
+     - corner
+     - insertion min
+     - insertion max
+     - skew
+   * - ``clk``
+     - 805 port registers
+     - slow
+     - 233
+     - 253
+     - 20
+   * - ``clk``
+     - 34 macros
+     - slow
+     - 248
+     - 280
+     - 33
+   * - ``pclk``
+     - 51 port registers
+     - slow
+     - 102
+     - 104
+     - 2
+   * - ``clk``
+     - 805 port registers
+     - fast
+     - 137
+     - 154
+     - 16
+   * - ``clk``
+     - 34 macros
+     - fast
+     - 146
+     - 183
+     - 37
+   * - ``pclk``
+     - 51 port registers
+     - fast
+     - 57
+     - 59
+     - 2
+
+``l2_req_id`` is loaded only when the walker issues a read and has no reset, so it stays unknown after reset until the first walk. Its valid is low all that time, but the output is counted as a control output, so the check fails until the register gets a reset value. The same run on the netlist written from the routed layout gives the same result.
+
+Before routing, the placement estimate gives longer and more spread-out arrivals (at the ``cts`` stage, slow corner: ``clk`` port registers 299 to 340 ps, macros 317 to 417 ps). The placed layout, which has no tree, fails the check with "no clock tree on clk".
+
+Self-tests
+----------
+
+``make checks-selftest`` (or ``make NAME-selftest``) writes each bad input under ``build/checks/selftest/`` as a small edit of the current netlist or layout (``scripts/selftest_edit.py``) and passes only when the check fails and names the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - check
+     - bad input
+     - failure seen
+   * - ``xprop``
+     - synthesized netlist with ``1'bx`` on the D pin of the ``ctx_ready`` register
+     - ``ctx_ready`` unknown from the end of the sweep
+   * - ``slvt_share``
+     - synthesized netlist with every inverter and AO32 made SLVT
+     - 38.30% of cells
+   * - ``spares``
+     - layout without the ``pclk`` spare flops and the 60 lowest spare groups
+     - 2.58% of cell area, farthest site 63.6 um, no spare flop on ``pclk``
+   * - ``scan_shift``
+     - layout with the scan input of the 101st flop of chain 7 opened
+     - the trace stops: 0 scan loads after the flop before it
+   * - ``scan_shift``
+     - layout with the scan enable of the 101st flop of chain 3 opened, which still traces
+     - 129 wrong bits on chain 3 in the shift simulation
+   * - ``clock_tree``
+     - layout with the clock pin of the ``disp_credit_valid`` register opened
+     - 1 port register without a clock
+
+What is not checked
+-------------------
+
+* The four-state run covers the idle state after reset and one transfer of each data output. It does not start from a random state, and resets in mid-traffic are left to the testbench.
+* ``scan_out`` is not checked in the four-state run, because the chains only exist in the layout and their flops hold no reset value.
+* The shift simulation has no delays. Hold margins of the chains and the lockup latches rest on the sign-off timing of the shift mode.
+* The clock tree is extracted with one RC rules file for both corners. The SRAM Liberty is typical-only, so macro clock arrivals at the fast corner are estimates.
