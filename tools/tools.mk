@@ -4,13 +4,17 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+# The tree builder's own limits, sourced by the clock tree stage.
+export CTS_HOOK = tools/hooks/cts.tcl
+# A constraint that matches nothing is only a warning while it is read.
+UNMATCHED_CONSTRAINT = STA-[0-9]+\] .*(not found|does nothing)
 
 # EQUIVALENCE CHECK
 # The last netlist of the flow against the RTL in functional mode: scan_en is
 # held low and the scan outputs come off both sides. The checker refuses links
 # and inputs in its working folder, so it runs in the real folder with the
 # inputs one below. Synthesis stages guide it.
-EQUIV_STAGE ?= place
+EQUIV_STAGE ?= route
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 
 .PHONY: eqcheck
