@@ -6,6 +6,7 @@ CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asa
 SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+FAST_LIBS = $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
 # Weak xp cells and the scan flops stay out of synthesis and repair. DFFHQx4 and
 # the falling-edge, set-reset and latch cells have no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
@@ -16,7 +17,8 @@ LANES ?= 4
 design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['$(1)'] or []))" 2>/dev/null)
 RTL_FILES ?= $(call design_field,files)
 RTL_INCLUDES ?= $(call design_field,inc)
-THREADS ?= 4
+# Runs repeat exactly only at the same thread count.
+THREADS = 8
 # The outline stays at the plan's estimate of 10,000 um2 of cells while the
 # RTL is incomplete, since at less the banks do not fit the L at 62%. Empty,
 # the synthesized area sets it.
@@ -28,8 +30,9 @@ SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC = constraints/func.sdc
 FLOW_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
 FLOW_DIR = flow
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS DONT_USE_CELLS DESIGN_TOP LANES RTL_FILES RTL_INCLUDES THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS SHIFT_SDC DONT_USE_CELLS DESIGN_TOP LANES RTL_FILES RTL_INCLUDES THREADS
 export FLOW_BUILD SYNTH_DIR SYNTH_NETLIST SYNTH_SDC FLOW_SDC FLOW_DIR FLOORPLAN_CELL_AREA
 export SYNTH_LIBS = $(SLOW_LIBS)
 
@@ -48,11 +51,14 @@ define run_stage
 	@$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route final early flow-ci check-floorplan check-floorplan-fault image flow-force
+.PHONY: synth floorplan place cts route eco final views early flow-ci flow-ci-check flow-ci-fault check-floorplan check-floorplan-fault image layout-picture flow-force
+
+# Settings that every layout stage reads besides its files.
+LAYOUT_SETTINGS = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(THREADS)
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth.sums: flow-force
-	$(call input_sums,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(LANES) $(RTL_INCLUDES) $(SLOW_LIBS) $(DONT_USE_CELLS))
+	$(call input_sums,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(LANES) $(RTL_INCLUDES) $(SLOW_LIBS) $(DONT_USE_CELLS) $(THREADS))
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sums
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files" >&2; exit 1; }
@@ -61,10 +67,10 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sums
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN: outline, macros, pins, taps, power grid and scan flops
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
 
 $(FLOW_BUILD)/floorplan.sums: flow-force | $(SYNTH_NETLIST)
-	$(call input_sums,$(FLOORPLAN_INPUTS),$(CELL_LEFS) $(SLOW_LIBS) $(FLOORPLAN_CELL_AREA))
+	$(call input_sums,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS) $(FLOORPLAN_CELL_AREA))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sums
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -72,26 +78,110 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sums
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # PLACEMENT: global placement, spares, scan chains, repair
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl tools/tools.mk
 
 $(FLOW_BUILD)/place.sums: flow-force | $(FLOW_BUILD)/floorplan.odb
-	$(call input_sums,$(PLACE_INPUTS),)
+	$(call input_sums,$(PLACE_INPUTS),$(LAYOUT_SETTINGS))
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sums
 	$(call run_stage,place,START_DB=$(FLOW_BUILD)/floorplan.odb $(LAYOUT) flow/place.tcl)
 
 place: $(FLOW_BUILD)/place.odb
 
-cts route final:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+# CLOCK TREE: both trees, macros on the register tree, repair at both corners
+CTS_INPUTS = $(FLOW_BUILD)/place.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl tools/tools.mk $(CTS_HOOK)
+
+$(FLOW_BUILD)/cts.sums: flow-force | $(FLOW_BUILD)/place.odb
+	$(call input_sums,$(CTS_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sums
+	$(call run_stage,cts,START_DB=$(FLOW_BUILD)/place.odb $(LAYOUT) flow/cts.tcl)
+
+cts: $(FLOW_BUILD)/cts.odb
+
+# ROUTING: global route, repair, detailed route
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl tools/tools.mk
+
+$(FLOW_BUILD)/route.sums: flow-force | $(FLOW_BUILD)/cts.odb
+	$(call input_sums,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sums
+	$(call run_stage,route,START_DB=$(FLOW_BUILD)/cts.odb CLOCK_TREE_BUILT=1 $(LAYOUT) flow/route.tcl)
+
+# The congestion map of the global routes, as a table and a picture.
+$(FLOW_BUILD)/reports/route_congestion.png: $(FLOW_BUILD)/route.odb flow/congestion.py
+	python3 flow/congestion.py $(FLOW_BUILD)/reports/route.guide --def $(FLOW_BUILD)/route.def \
+		--report $(FLOW_BUILD)/reports/route_congestion.txt --picture $@
+
+route: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/reports/route_congestion.png
+
+# ECO: one round of edits (ECO_EDITS, a Tcl file) or of timing repair on the
+# routed design, routed again where pins changed. Not part of the flow.
+ECO_EDITS ?=
+eco: $(FLOW_BUILD)/route.odb
+	$(call run_stage,eco,START_DB=$(FLOW_BUILD)/route.odb CLOCK_TREE_BUILT=1 ECO_STAGE=eco ECO_EDITS=$(ECO_EDITS) $(LAYOUT) flow/eco.tcl)
+
+# FINAL: fill, extraction, reports
+FINAL_INPUTS = $(FLOW_BUILD)/route.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl tools/tools.mk
+
+$(FLOW_BUILD)/final.sums: flow-force | $(FLOW_BUILD)/route.odb
+	$(call input_sums,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sums
+	$(call run_stage,final,START_DB=$(FLOW_BUILD)/route.odb CLOCK_TREE_BUILT=1 $(LAYOUT) flow/final.tcl)
+
+# GDS: the final DEF streamed with the cells' layouts and the kit's layer map
+PYTHON_EXE ?= python3
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --empty 'fakeram7_.*' --top $(DESIGN_TOP) \
+		$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds.partial)
+	@mv $(FLOW_BUILD)/final.gds.partial $@
+
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+
+# HAND-OFF VIEWS: abstract, timing models at both corners, parasitics,
+# netlist and mode constraints
+VIEWS_DIR = $(BUILD)/views
+VIEWS_SDC = $(VIEWS_DIR)/func_no_driver.sdc
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
+
+views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR) $(FLOW_BUILD)/logs
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_SDC)
+	$(call run_stage,views_lef,VIEW=lef $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_ss,VIEW=ss $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_ff,VIEW=ff $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+	cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef
+	cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef
+	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	@ls -l $(VIEWS_DIR)
 
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# CI runs the flow as far as it reaches.
-flow-ci: place
+# CI runs the flow through detailed routing and holds the routed design to the
+# constraints, the macros, the supplies, the router's rules and slack at both
+# corners. A constraint that matches nothing only warns while it is read, so
+# its warnings in the log count as misses too.
+CHECK_LOG = $(FLOW_BUILD)/logs/check_route.log
+CHECK_DB = $(FLOW_BUILD)/route.odb
+flow-ci: $(FLOW_BUILD)/route.odb
+	@$(MAKE) --no-print-directory flow-ci-check
+
+flow-ci-check:
+	@mkdir -p $(dir $(CHECK_LOG))
+	@START_DB=$(CHECK_DB) CLOCK_TREE_BUILT=1 $(LAYOUT) flow/check_route.tcl > $(CHECK_LOG) 2>&1; \
+		status=$$?; \
+		grep -E '^(PASS|FAIL|    - |slack )' $(CHECK_LOG); \
+		if grep -E '$(UNMATCHED_CONSTRAINT)' $(CHECK_LOG); then \
+			echo "FAIL constraints: a constraint matches nothing"; status=1; \
+		else echo "PASS constraints"; fi; \
+		grep -q ' passed, .* failed$$' $(CHECK_LOG) || { echo "FAIL check_route did not finish"; status=1; }; \
+		exit $$status
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -113,6 +203,26 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 	done
 	@echo "check-floorplan fails on both faults"
 
+# The check of the routed design must fail on a bad input: a constraint that
+# names no port, a period cut to 600 ps, and a net without wires. Each must
+# fail its own item.
+ROUTE_FAULTS = $(FLOW_BUILD)/faults/route
+flow-ci-fault: $(FLOW_BUILD)/route.odb
+	@mkdir -p $(ROUTE_FAULTS)
+	{ cat $(FLOW_SDC); echo 'set_false_path -from [get_ports no_such_port]'; } > $(ROUTE_FAULTS)/unmatched.sdc
+	sed 's/^create_clock -name clk -period 900 /create_clock -name clk -period 600 /' $(FLOW_SDC) > $(ROUTE_FAULTS)/short_period.sdc
+	FAULT_DB=$(ROUTE_FAULTS)/unrouted.odb $(LAYOUT) flow/unroute_fault.tcl > $(ROUTE_FAULTS)/unroute.log 2>&1
+	@for fault in unmatched:constraints short_period:slack unrouted:unrouted; do \
+		name=$${fault%%:*}; item=$${fault##*:}; sdc=$(FLOW_SDC); db=$(FLOW_BUILD)/route.odb; \
+		[ -f $(ROUTE_FAULTS)/$$name.sdc ] && sdc=$(ROUTE_FAULTS)/$$name.sdc; \
+		[ -f $(ROUTE_FAULTS)/$$name.odb ] && db=$(ROUTE_FAULTS)/$$name.odb; \
+		if $(MAKE) --no-print-directory flow-ci-check FLOW_SDC=$$sdc CHECK_DB=$$db \
+			CHECK_LOG=$(ROUTE_FAULTS)/$$name.log > $(ROUTE_FAULTS)/$$name.out 2>&1; then \
+			echo "flow-ci passed the $$name fault"; exit 1; fi; \
+		grep "^FAIL $$item" $(ROUTE_FAULTS)/$$name.out || { echo "flow-ci failed $$name, but not on $$item"; exit 1; }; \
+	done
+	@echo "flow-ci fails on all three faults"
+
 flow-force:
 
 # PICTURES: make image STAGE=floorplan
@@ -121,3 +231,8 @@ image: $(FLOW_BUILD)/$(STAGE).odb
 	IMAGE_DEF=$(FLOW_BUILD)/$(STAGE).def IMAGE_FILE=$(abspath $(FLOW_BUILD))/$(STAGE).png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
 	@echo "image: $(FLOW_BUILD)/$(STAGE).png and $(FLOW_BUILD)/$(STAGE)_grid.png"
+
+# The README's picture of the routed design, doc/layout.png, comes from here.
+layout-picture: $(FLOW_BUILD)/final.odb
+	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=800 IMAGE_NO_GRID=1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/layout_picture.log 2>&1

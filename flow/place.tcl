@@ -7,7 +7,7 @@ file mkdir $reports
 # GLOBAL PLACEMENT
 # The channels need room for the crossbar and way-select buses, so the target
 # density stays near the L's utilization.
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.65 -random_seed 1
 
 # SPARES AND SCAN CHAINS
 # Spare flops go in first, so that the chains pick them up.
@@ -20,13 +20,24 @@ set spares [lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_
 foreach inst $spares {
     $inst setPlacementStatus FIRM
 }
-global_placement -incremental -timing_driven -routability_driven -density 0.65
+global_placement -incremental -timing_driven -routability_driven -density 0.65 -random_seed 1
 foreach inst $spares {
     $inst setPlacementStatus PLACED
 }
 
 # REPAIR
-# The scan enable gets its buffer tree here, as it is left free in the flow.
+# Every port that switches gets a buffer of its own. The scan enable gets its
+# buffer tree here, as it is left free in the flow.
+buffer_ports -inputs -outputs
+# Later repairs would fold some of them into the logic behind, so they are held.
+foreach port [[ord::get_db_block] getBTerms] {
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        $buffer setDoNotTouch 1
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

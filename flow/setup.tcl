@@ -3,8 +3,13 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
+# The SRAM views are typical only, so both corners read the same file.
+define_corners ss ff
 foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+    read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner ff $lib
 }
 set_thread_count $::env(THREADS)
 
@@ -18,8 +23,22 @@ if {[info exists ::env(START_DB)]} {
 
 # CONSTRAINTS
 # The flow leaves scan_en switching, so that repair sees the shift paths too.
-set ::scan_en_free 1
-read_sdc $::env(FLOW_SDC)
+# The shift mode is timed as well. In it clk and pclk come from one tester
+# clock, so hold between them, which the functional mode leaves out, is
+# repaired there.
+proc read_constraints {} {
+    set ::scan_en_free 1
+    read_sdc -mode func $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    if {"shift_ss" ni [lmap scene [get_scenes] {get_name $scene}]} {
+        define_scene shift_ss -mode shift -liberty $::env(SLOW_LIBS)
+        define_scene shift_ff -mode shift -liberty $::env(FAST_LIBS)
+    }
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ROUTING LAYERS
@@ -30,6 +49,9 @@ if {[info exists ::env(START_DB)]} {
     set_routing_layers -signal $routing_layers -clock $routing_layers
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# Synthesis may not add clock gates, but the layout must be free to size the
+# four that the RTL instantiates.
+unset_dont_use ICG*
 
 # SAVE A STAGE
 proc save_stage {name} {
@@ -53,21 +75,26 @@ proc save_stage {name} {
 
 # STAGE SUMMARY
 # Cells by threshold, areas and the utilization of the L, whose notch is the
-# placement blockage at the top-right corner of the die.
+# placement blockage at the top-right corner of the die. Fillers count in
+# neither.
 proc report_summary {stage file} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set counts [dict create SLVT 0 LVT 0 tap 0 macro 0]
+    set counts [dict create SLVT 0 LVT 0 tap 0 filler 0 macro 0]
     set cell_area 0.0
     set all_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        if {[string match FILLER* $name]} {
+            dict incr counts filler
+            continue
+        }
         set all_area [expr {$all_area + $area}]
         if {[$master isBlock]} {
             dict incr counts macro
-        } elseif {[string match TAPCELL* $name] || [string match FILLER* $name]} {
+        } elseif {[string match TAPCELL* $name]} {
             dict incr counts tap
         } else {
             dict incr counts [expr {[string match *_SL $name] ? "SLVT" : "LVT"}]
@@ -90,11 +117,54 @@ proc report_summary {stage file} {
     puts $report "slvt_cells\t[dict get $counts SLVT]"
     puts $report [format "slvt_share_pct\t%.2f" [expr {100.0 * [dict get $counts SLVT] / $cells}]]
     puts $report "taps\t[dict get $counts tap]"
+    puts $report "fillers\t[dict get $counts filler]"
     puts $report [format "standard_cell_area_um2\t%.1f" $cell_area]
     puts $report [format "l_area_um2\t%.1f" $l_area]
     puts $report [format "utilization_pct\t%.2f" [expr {100 * $all_area / $l_area}]]
     puts $report [format "setup_wns_ps\t%.1f" [worst_slack -max]]
     puts $report [format "setup_tns_ps\t%.1f" [total_negative_slack -max]]
+    puts $report [format "hold_wns_ps\t%.1f" [worst_slack -min]]
+    puts $report [format "hold_tns_ps\t%.1f" [total_negative_slack -min]]
     close $report
     puts "$stage: [string map {\t { }} [join [lrange [split [read [set in [open $file]]][close $in] \n] 1 end-1] {, }]]"
+}
+
+# THRESHOLD MIX
+# SLVT cells may be at most 25% of the standard cells.
+proc check_vt_share {step} {
+    set slvt 0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / $cells}]
+    puts [format "%s: SLVT %d of %d cells, %.2f%%" $step $slvt $cells $share]
+    if {$share > 25.0} {
+        error [format "%s: SLVT share %.2f%% is over 25%%" $step $share]
+    }
+}
+
+# TIMING REPORTS
+# Worst paths of every scene, clock latency and skew, and the slack summary.
+proc report_stage_timing {stage reports} {
+    set file $reports/${stage}_timing.txt
+    set out [open $file w]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        foreach side {max min} {
+            puts $out [format "%-10s %s worst %8.1f ps  tns %10.1f ps" $name $side \
+                [worst_slack -$side -scene $name] [total_negative_slack -$side -scene $name]]
+        }
+    }
+    close $out
+    report_clock_latency > $reports/${stage}_clock.txt
+    report_clock_skew >> $reports/${stage}_clock.txt
+    report_clock_skew -hold >> $reports/${stage}_clock.txt
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_setup_paths.txt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_hold_paths.txt
 }
