@@ -186,7 +186,7 @@ The outline is an L in a bounding box of 264.384 by 190.08 um (1.39:1), with the
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins, and an M8 and M9 mesh carrying the block's supply pins. Signals use M1 to M7. The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for each ``64x256`` macro, fed from the block's supply pins as chip integration feeds them. The macros alone draw 106 mW, 168 mA at 0.63 V.
+M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins, and an M8 and M9 mesh carrying the block's supply pins. Signals use M1 to M7. M6 and M8 both run across the block, so they meet only where an upright M7 strap crosses both. Sparse M7 straps therefore lie under the M9 straps and join M6 to M8: a VDD and a VSS strap of 0.288 um every 21.6 um, which take about 3% of the M7 tracks. The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for each ``64x256`` macro, fed from the block's supply pins as chip integration feeds them. The macros alone draw 106 mW, 168 mA at 0.63 V.
 
 Timing budgets
 --------------
