@@ -47,13 +47,10 @@ proc open_item {check item} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# The modes are read again as sign-off reads them, with scan_en held. An input
-# that drives nothing is an unread input, which the netlist's structure check
-# judges, so it is counted apart. A synchronizer's first stage behind an
+# An input that drives nothing is an unread input, which the netlist's
+# structure check judges, so it is counted apart. A synchronizer's first stage behind an
 # asynchronous input has no clocked check but is bounded by set_max_delay,
 # which report_checks finds.
-unset ::scan_en_free
-read_sdc -mode func $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 foreach mode {func shift} {
     set_mode $mode
@@ -188,8 +185,7 @@ dict for {rule count} $rules {
 verdict "router rules" $misses [expr {[llength $listed] ? "(pending: [join $listed {, }])" : ""}]
 
 # SLACK
-# Setup and hold of each mode at both corners on the extracted wires, read
-# again with the sign-off reading of the modes.
+# Setup and hold of each mode at both corners on the extracted wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/check_route.spef
 read_spef $reports/check_route.spef

@@ -95,15 +95,19 @@ foreach row [$block getRows] {
 }
 
 # NOTCH
-# The notch belongs to the load-store queue: no cells, no wires, no grid. The
-# routing obstructions start 0.144 um inside it, so that the rails along its
-# edges stay whole and the pins there keep their spacing.
+# The notch belongs to the load-store queue: no cells, no wires, no grid. Its
+# routing obstructions start at its edges. Only where rails or pins lie along
+# an edge do they start 0.144 um inside it, so that the rails stay whole and
+# the pins keep their spacing: M1 and M2 at both edges, the request pins' M4
+# at the upright edge and the translation pins' M5 at the lower one. None of
+# these layers can carry a wire along its strip, but M2 along the lower edge.
 create_blockage -region [list $notch_x $notch_y $width $height]
-set keep_out [list [expr {$notch_x + 0.144}] [expr {$notch_y + 0.144}] $width $height]
 foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        create_obstruction -region $keep_out -layer [$layer getName]
-    }
+    if {[$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    set left [expr {$name in {M1 M2 M4} ? $notch_x + 0.144 : $notch_x}]
+    set bottom [expr {$name in {M1 M2 M5} ? $notch_y + 0.144 : $notch_y}]
+    create_obstruction -region [list $left $bottom $width $height] -layer $name
 }
 
 # MACROS

@@ -22,12 +22,17 @@ if {[info exists ::env(START_DB)]} {
 }
 
 # CONSTRAINTS
-# The flow leaves scan_en switching, so that repair sees the shift paths too.
-# The shift mode is timed as well. In it clk and pclk come from one tester
-# clock, so hold between them, which the functional mode leaves out, is
-# repaired there.
+# Until the tree is built, scan_en is left switching, so that placement gives
+# it a buffer tree and sees the shift paths. From the tree on, both modes are
+# read as sign-off reads them, and the shift mode times the chains. In it clk
+# and pclk come from one tester clock, so hold between them, which the
+# functional mode leaves out, is repaired there.
 proc read_constraints {} {
-    set ::scan_en_free 1
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset -nocomplain ::scan_en_free
+    } else {
+        set ::scan_en_free 1
+    }
     read_sdc -mode func $::env(FLOW_SDC)
     read_sdc -mode shift $::env(SHIFT_SDC)
     if {"shift_ss" ni [lmap scene [get_scenes] {get_name $scene}]} {
