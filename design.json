@@ -32,7 +32,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=pages",
+      "+test=walks",
+      "+test=stalls",
+      "+test=invalidate",
+      "+test=context",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/vtu_ref_pkg.sv",
