@@ -155,7 +155,8 @@ proc check_vt_share {step} {
 }
 
 # TIMING REPORTS
-# Worst paths of every scene, clock latency and skew, and the slack summary.
+# The slack summary of every scene, clock latency and skew at each corner, and
+# the worst paths.
 proc report_stage_timing {stage reports} {
     set file $reports/${stage}_timing.txt
     set out [open $file w]
@@ -167,9 +168,15 @@ proc report_stage_timing {stage reports} {
         }
     }
     close $out
-    report_clock_latency > $reports/${stage}_clock.txt
-    report_clock_skew >> $reports/${stage}_clock.txt
-    report_clock_skew -hold >> $reports/${stage}_clock.txt
+    set clock_report $reports/${stage}_clock.txt
+    file delete $clock_report
+    foreach scene {ss ff} {
+        with_output_to_variable text {report_clock_latency -scenes $scene}
+        with_output_to_variable skew {report_clock_skew -scenes $scene}
+        set out [open $clock_report a]
+        puts $out "SCENE $scene\n$text\n$skew"
+        close $out
+    }
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_setup_paths.txt
     report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_hold_paths.txt
 }
