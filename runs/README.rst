@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the layout flow of ``pigfish_vtu`` at full size (55,141 synthesized cells, 34 SRAMs). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2, fillers aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - `001 <001_first_tree.rst>`_
+     - work tree before 4c885f3
+     - clock tree
+     - +21.9
+     - 0
+     - -31.4 (shift)
+     - not routed
+     - not routed
+     - 9,896
+     - 61.7%
+   * - `002 <002_first_route.rst>`_
+     - work tree before 4c885f3
+     - GDS
+     - +63.9 (+74.8)
+     - 0
+     - +7.4 (+6.9)
+     - 0
+     - 24
+     - 9,921
+     - 61.8%
+   * - `003 <003_port_buffers.rst>`_
+     - 4c885f3
+     - GDS
+     - +28.0 (+31.1)
+     - 0
+     - +7.3 (+7.0)
+     - not read
+     - 24
+     - 9,991
+     - 62.0%
+   * - `004 <004_notch_strip.rst>`_
+     - work tree before cef91a7
+     - GDS
+     - -3.2
+     - -9.6
+     - +9.0
+     - not read
+     - 24
+     - 9,989
+     - 62.0%
+   * - `005 <005_scan_enable.rst>`_
+     - cef91a7
+     - GDS
+     - +59.6 (+66.3)
+     - 0
+     - +9.7 (+9.6)
+     - 0
+     - 24
+     - 9,981
+     - 61.9%
+   * - `006 <006_stacked_sram_gap.rst>`_
+     - trial on a copy of cef91a7
+     - route
+     - +48.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,943
+     - 61.8%
