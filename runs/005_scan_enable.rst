@@ -41,7 +41,7 @@ From the clock tree on, the flow reads both modes exactly as sign-off does: ``sc
      - 11.3%
      - 2.1%
 
-Congestion was judged at global route, before detailed routing. The first routes were 32,245 tracks short on 4,392 gcell edges, and two rounds of rerouting cleared them all. The layers are 6 to 14% used on average (14.8% in all), and the router's tightest area, at (79.8, 117.4) between bank 1's columns, is 119% full over 1.0% of the die. The map from the guides (``route_congestion.txt`` and ``.png`` in the reports) puts the fullest gcells in the 16 um channel between the two cache macros (135% on M3 and M4 at x 33.6, y 21 to 28) and at the mouths of the bank channels, none of which left a violation after detailed routing. The notch is empty.
+Congestion was judged at global route, before detailed routing. The first routes were 32,245 tracks short on 4,392 gcell edges, and two rounds of rerouting cleared them all. The layers are 6 to 14% used on average (14.8% in all), and the router's tightest area, at (79.8, 117.4) in the 15 um gap between banks 0 and 1, is 119% full, and 1.0% of the die is over 100%. The map from the guides (``route_congestion.txt`` and ``.png`` in the reports) puts the fullest gcells in the 16 um channel between the two cache macros (135% on M3 and M4 at x 33.6, y 21 to 28) and at the mouths of the bank channels, none of which left a violation after detailed routing. The notch is empty.
 
 Sign-off passed all three groups on this layout::
 
