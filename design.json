@@ -49,7 +49,7 @@
   "model": "tb/vtu_ref_pkg.sv",
   "macros": ["fakeram7_128x64", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
