@@ -93,7 +93,7 @@ GEN has one slot a cycle, given in this order: the first group of the op in DEC,
 * no reset, clearing sweep, pending invalidation or context change, and the control shadow is loaded;
 * the pending-vector table can offer an entry in ``t+1`` even if the one offered at ``t`` is taken;
 * no fill gap or idle slot is pending, and the group queue holds at most one beat;
-* simulating GEN slots ``t+1`` (the op in DEC), ``t+2`` (an op that may be accepted at ``t``, taken to have unlimited groups) and ``t+3`` (the new op), at most one other op still holds a parked context when the new op's first group leaves GEN.
+* simulating GEN slots ``t+1`` (the op in DEC), ``t+2`` (an op that may be accepted at ``t``, taken to have unlimited groups) and ``t+3`` (the new op), at most one other op still holds a parked context when the new op's first group leaves GEN. The op in DEC counts ``ceil(P / LANES)`` groups when its pages cannot share a bank (a stride below 4096 or an odd number of whole pages) and ``P`` groups otherwise, an upper bound that bank conflicts cannot exceed.
 
 The last rule keeps GEN busy in every cycle for streams of ops of any length, where the simpler rule of the first plan (no parked groups left) lost a cycle in five on 8-page ops. A simulation of the rule over streams of 1 to 16 groups an op showed GEN in use every cycle, first groups always at acceptance+2 and no third parked op.
 

@@ -85,7 +85,7 @@ module vtu_splitter
     logic [7:0]             tag;
     logic                   store;
     logic                   user;
-    logic                   large_stride;           // |stride| of 4096 or more
+    logic                   may_conflict;           // pages of one group can share a bank
     logic [PCOUNT_W-1:0]    remaining;       // pages not yet issued
     logic [PAGE_W-1:0]      page;            // page index of lane 0
     logic [LANES-1:0][47:0] address;         // element address of each lane
@@ -99,10 +99,11 @@ module vtu_splitter
     INIT_DONE
   } init_e;
 
-  // Upper bound of the groups left is above the given number. A large stride
-  // can lose lanes to bank conflicts, so its bound is the page count.
-  function automatic logic groups_above(logic [PCOUNT_W-1:0] pages, logic large_stride, int groups);
-    if (large_stride) begin
+  // Upper bound of the groups left is above the given number. A stride whose
+  // pages can share a bank can lose lanes to conflicts, so its bound is the
+  // page count.
+  function automatic logic groups_above(logic [PCOUNT_W-1:0] pages, logic may_conflict, int groups);
+    if (may_conflict) begin
       return pages > PCOUNT_W'(groups);
     end
     return pages > PCOUNT_W'(groups * LANES);
@@ -138,6 +139,7 @@ module vtu_splitter
   logic                malformed;
   logic                negative;
   logic                small_stride;
+  logic                odd_page_stride;      // an odd number of whole pages
   logic [11:0]         magnitude;            // |stride| when below 4096
   logic [11:0]         offset;
   logic [17:0]         span;
@@ -168,6 +170,10 @@ module vtu_splitter
       magnitude = op_q.stride[11:0];
     end
 
+    // Strides of an odd number of pages visit the four banks in turn, so
+    // LANES pages in a row never conflict.
+    odd_page_stride = op_q.stride[12] && ~|op_q.stride[11:0];
+
     // Page count from the offset and an 18-bit product, with no address adder.
     offset = op_q.vaddr[11:0] ^ {12{negative}};
     span = 6'(op_q.count - 7'd1) * magnitude;
@@ -179,7 +185,7 @@ module vtu_splitter
     end else begin
       pages = op_q.count;
     end
-    dec_above_one = groups_above(pages, !small_stride, 1);
+    dec_above_one = groups_above(pages, !small_stride && !odd_page_stride, 1);
 
     // Small strides step page by page, large ones element by element.
     if (small_stride) begin
@@ -194,7 +200,7 @@ module vtu_splitter
     first_run.tag = op_q.tag;
     first_run.store = op_q.store;
     first_run.user = op_q.user;
-    first_run.large_stride = !small_stride;
+    first_run.may_conflict = !small_stride && !odd_page_stride;
     first_run.remaining = pages;
     first_run.page = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -275,7 +281,7 @@ module vtu_splitter
   logic [1:0]          park_write;
   logic [1:0]          held;
   logic [1:0][PCOUNT_W-1:0] held_pages;
-  logic [1:0]          held_large;
+  logic [1:0]          held_conflict;
   logic                held_older;
   logic                oldest;
   logic [1:0]          held_count;
@@ -293,14 +299,14 @@ module vtu_splitter
       end
       held[slot] = park_write[slot] ? leftover : park_valid[slot];
       held_pages[slot] = park_write[slot] ? advanced.remaining : park_run[slot].remaining;
-      held_large[slot] = park_write[slot] ? g_run.large_stride : park_run[slot].large_stride;
+      held_conflict[slot] = park_write[slot] ? g_run.may_conflict : park_run[slot].may_conflict;
     end
 
     held_older = (g_first && leftover) ? !free_slot : park_older;
     oldest = (held[0] && held[1]) ? held_older : held[1];
     held_count = {1'b0, held[0]} + {1'b0, held[1]};
-    oldest_above_one = groups_above(held_pages[oldest], held_large[oldest], 1);
-    oldest_above_two = groups_above(held_pages[oldest], held_large[oldest], 2);
+    oldest_above_one = groups_above(held_pages[oldest], held_conflict[oldest], 1);
+    oldest_above_two = groups_above(held_pages[oldest], held_conflict[oldest], 2);
   end
 
   always_ff @(posedge clk) begin
@@ -315,8 +321,8 @@ module vtu_splitter
     if (rst) begin
       park_run[0].remaining <= '0;
       park_run[1].remaining <= '0;
-      park_run[0].large_stride <= 1'b0;
-      park_run[1].large_stride <= 1'b0;
+      park_run[0].may_conflict <= 1'b0;
+      park_run[1].may_conflict <= 1'b0;
       park_older <= 1'b0;
     end
   end
@@ -493,7 +499,7 @@ module vtu_splitter
     end
     if (rst) begin
       g_run.remaining <= '0;
-      g_run.large_stride <= 1'b0;
+      g_run.may_conflict <= 1'b0;
       g_slot <= 1'b0;
     end
   end
