@@ -17,8 +17,8 @@ UNMATCHED_CONSTRAINT = STA-[0-9]+\] .*(not found|does nothing)
 EQUIV_STAGE ?= route
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/flow/$(EQUIV_STAGE).odb
+.PHONY: equivalence
+equivalence: $(BUILD)/flow/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
