@@ -22,7 +22,7 @@ help:
 
 # CI STEPS
 test:
-	scripts/ci_steps.sh function flow-ci eqcheck early check-floorplan
+	scripts/ci_steps.sh function flow-ci equivalence early check-floorplan
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
