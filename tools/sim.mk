@@ -3,6 +3,8 @@
 # timing blocks off.
 SIM = poppy sim --threads $(THREADS)
 SIM_NETLIST = $(SIM) -nospecify $(addprefix -v ,$(KIT_CELL_MODELS))
+# Random two-state start of the design, for the bench runs from a random state
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module pigfish_vtu
 
 .PHONY: xprop xprop-rtl xprop-netlist xprop-selftest scan_shift scan_shift-selftest clock_tree clock_tree-selftest
 
