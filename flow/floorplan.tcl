@@ -15,7 +15,15 @@ set cache_width [expr {[$cache_master getWidth] / double($dbu)}]
 set cache_height [expr {[$cache_master getHeight] / double($dbu)}]
 set channel 16.0
 set bank_width [expr {2 * $ram_width + $channel}]
-set bank_height [expr {4 * $ram_height}]
+
+# Stacked macros in a column stand two M4 pitches apart. Abutted, the lowest
+# read pin (rd_out[0], 0.048 um above the macro's edge) sits inside the
+# wide-metal spacing of the obstruction below, and one pitch leaves the two
+# obstructions too close.
+set m4_pitch 0.048
+set stack_gap [expr {2 * $m4_pitch}]
+set ram_pitch [expr {$ram_height + $stack_gap}]
+set bank_height [expr {4 * $ram_height + 3 * $stack_gap}]
 
 # Banks 0 and 1 hang from the top edge. Bank 1 stops 15.36 um short of the
 # request pins, which leaves room for the request register and DEC.
@@ -25,10 +33,12 @@ set request_strip 15.36
 set notch_x [expr {$bank1_x + $bank_width + $request_strip}]
 
 # Banks 2 and 3 stand on the bottom edge, bank 3 flush with the right edge and
-# bank 2 14.952 um from it on the site grid. The output registers fill a
-# 19.44 um strip between them and the translation pins.
-set output_strip 19.44
-set notch_y [expr {$bank_height + $output_strip}]
+# bank 2 14.952 um from it on the site grid. The output registers fill the
+# strip between them and the translation pins, at least 19.152 um high, and the
+# notch's lower edge lies on a row boundary.
+set output_strip 19.152
+set row_height [expr {[[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite] getHeight] / double($dbu)}]
+set notch_y [expr {$row_height * ceil(($bank_height + $output_strip) / $row_height - 1e-6)}]
 
 # OUTLINE
 # The L holds the synthesized cells and the macros at the starting utilization.
@@ -120,9 +130,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^g_bank\[(\d+)\]\.u_bank\.g_way\[(\d+)\]\.u_(tag|data)\.u_ram$} $plain -> bank way kind]} {
         set x [lindex [list $bank0_x $bank1_x $bank2_x $bank3_x] $bank]
         if {$bank < 2} {
-            set y [expr {$banks_top + $way * $ram_height}]
+            set y [expr {$banks_top + $way * $ram_pitch}]
         } else {
-            set y [expr {(3 - $way) * $ram_height}]
+            set y [expr {(3 - $way) * $ram_pitch}]
         }
         if {$kind eq "tag"} {
             set orient MY
@@ -148,6 +158,23 @@ foreach inst [$block getInsts] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus LOCKED
 }
+
+# STACK GAPS
+# Each gap inside a bank column gets a hard placement blockage, so that no cell
+# lands between the macros.
+set rams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set gap_dbu [expr {round($stack_gap * $dbu)}]
+set stack_gaps 0
+foreach lower $rams {
+    set low [$lower getBBox]
+    foreach upper $rams {
+        set high [$upper getBBox]
+        if {[$high xMin] != [$low xMin] || [$high xMax] != [$low xMax] || [$high yMin] - [$low yMax] != $gap_dbu} continue
+        create_blockage -region [lmap value [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]] {expr {$value / double($dbu)}}]
+        incr stack_gaps
+    }
+}
+puts "floorplan: $stack_gaps stack gaps blocked"
 
 # PINS
 # Each group is spread from a start point along one edge, one pin every pitch,

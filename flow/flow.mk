@@ -186,8 +186,10 @@ flow-ci-check:
 check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on a bad layout: a tag macro left unflipped, and a
-# request pin moved to the left edge. Each copy must fail its own item.
+# The check must fail on a bad layout: a tag macro left unflipped, a request
+# pin moved to the left edge, a stacked macro moved up one M4 pitch (leaving
+# 0.048 um to the next), and a stack gap without its placement blockage. Each
+# copy must fail its own item.
 FAULTS = $(FLOW_BUILD)/faults
 check-floorplan-fault: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(FAULTS)
@@ -195,13 +197,17 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 		$(FLOW_BUILD)/place.def > $(FAULTS)/unflipped.def
 	sed '/^    - req_valid + NET/,/FIXED/s/+ FIXED ( [0-9]* [0-9]* ) N ;/+ FIXED ( 144 60000 ) N ;/' \
 		$(FLOW_BUILD)/place.def > $(FAULTS)/moved_pin.def
-	@for fault in unflipped:macros moved_pin:pins; do \
+	awk '!moved && index($$0, "u_tag.u_ram fakeram7_128x64 + FIXED") { $$8 += 48; moved = 1 } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/narrow_gap.def
+	awk '/^BLOCKAGES [0-9]+ ;/ { $$2 -= 1 } !removed && $$2 == "PLACEMENT" && $$10 - $$6 == 96 { removed = 1; next } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/open_gap.def
+	@for fault in unflipped:macros moved_pin:pins narrow_gap:macros open_gap:macros; do \
 		name=$${fault%%:*}; item=$${fault##*:}; \
 		if CHECK_DEF=$(FAULTS)/$$name.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 			> $(FAULTS)/$$name.log 2>&1; then echo "check-floorplan passed the $$name fault"; exit 1; fi; \
 		grep "^FAIL $$item" $(FAULTS)/$$name.log || { echo "check-floorplan failed $$name, but not on $$item"; exit 1; }; \
 	done
-	@echo "check-floorplan fails on both faults"
+	@echo "check-floorplan fails on all four faults"
 
 # The check of the routed design must fail on a bad input: a constraint that
 # names no port, a period cut to 600 ps, and a net without wires. Each must

@@ -44,7 +44,8 @@ proc um {value} {
 
 # TARGETS
 set edge_gap 14.0
-set macro_y_grid 2.16
+set macro_y_grid 0.048
+set stack_gap 0.096
 set chains 16
 set chain_spread 10
 set top_layer M7
@@ -127,8 +128,10 @@ verdict "utilization on the L" $misses [format "(%.1f%% of %.0f um2 placed, star
 
 # MACROS
 # Inside the L, N or FN only (tags FN and data N, so that pins face the bank's
-# channel), origins on the 2.16 um grid in y, and 0 or at least 14 um from the
-# die edges, the notch and each other.
+# channel), origins on the M4 pitch in y, and 0 or at least 14 um from the die
+# edges, the notch and each other. Macros stacked in one column may instead
+# stand exactly the stack gap apart, over a hard placement blockage with no
+# row in the gap.
 proc gap {low_a high_a low_b high_b} {
     expr {max($low_b - $high_a, $low_a - $high_b, 0)}
 }
@@ -183,17 +186,57 @@ foreach inst $macros {
         }
     }
 }
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard_blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc stack_gap_misses {x0 y0 x1 y1} {
+    global hard_blockages block
+    set misses {}
+    set covered 0
+    foreach box $hard_blockages {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x0 + 1e-6 && $by0 <= $y0 + 1e-6 && $bx1 >= $x1 - 1e-6 && $by1 >= $y1 - 1e-6} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend misses "no hard placement blockage"
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0} {
+            lappend misses "row [$row getName] in it"
+            break
+        }
+    }
+    return $misses
+}
+
+set stacked 0
 for {set i 0} {$i < [llength $boxes]} {incr i} {
     lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
         lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
         set distance [expr {max([gap $ax0 $ax1 $bx0 $bx1], [gap $ay0 $ay1 $by0 $by1])}]
-        if {$distance > 1e-6 && $distance < $edge_gap - 1e-6} {
+        if {$distance <= 1e-6 || $distance >= $edge_gap - 1e-6} continue
+        set column [expr {abs($ax0 - $bx0) < 1e-6 && abs($ax1 - $bx1) < 1e-6}]
+        if {$column && abs($distance - $stack_gap) < 1e-6} {
+            set problems [stack_gap_misses $ax0 [expr {min($ay1, $by1)}] $ax1 [expr {max($ay0, $by0)}]]
+            if {[llength $problems]} {
+                lappend misses [format "stack gap between %s and %s has %s" $name_a $name_b [join $problems " and "]]
+            } else {
+                incr stacked
+            }
+        } else {
             lappend misses [format "%s and %s are %.3f um apart" $name_a $name_b $distance]
         }
     }
 }
-verdict "macros: orientation, grid and keep-outs" $misses "([llength $macros] macros)"
+verdict "macros: orientation, grid and keep-outs" $misses "([llength $macros] macros, $stacked stack gaps)"
 
 # PINS
 # Each interface on its edge of the plan, on a track of a layer up to the top
