@@ -119,6 +119,10 @@ foreach layer [$tech getLayers] {
     set bottom [expr {$name in {M1 M2 M5} ? $notch_y + 0.144 : $notch_y}]
     create_obstruction -region [list $left $bottom $width $height] -layer $name
 }
+# The M4 and M5 strips meet in a 0.144 um square at the inner corner, where the
+# router can drop a V4 inside the notch. M5 is closed there, far from the
+# first translation pin.
+create_obstruction -region [list $notch_x $notch_y [expr {$notch_x + 0.144}] [expr {$notch_y + 0.144}]] -layer M5
 
 # MACROS
 # Tag macros are flipped (MY, DEF FN) so that their pins on the left edge face
