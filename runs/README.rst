@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow of ``pigfish_vtu`` at full size (55,141 synthesized cells, 34 SRAMs). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2, fillers aside.
+Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs, and 55,141 synthesized cells up to run 006, 55,022 from run 007). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``, and ``routing`` from run 007) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2, fillers aside.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (55,141 s
      - 0
      - 9,943
      - 61.8%
+   * - `007 <007_stack_gap.rst>`_
+     - 28eebbf
+     - GDS
+     - +97.3 (+104.6)
+     - 0
+     - +7.8 (+8.4)
+     - 0
+     - 0
+     - 9,840
+     - 61.6%
