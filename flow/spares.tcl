@@ -5,13 +5,18 @@
 # 25 um of a group.
 # Each group has two of each gate, and a tie cell that holds their inputs low.
 # Groups are spread for a reach of 22 um, which leaves 3 um for legalization.
-# Spare scan flops stand beside the walker and the control shadow on clk, and in
-# the APB region on pclk, with D tied; they join the chains like any flop.
 set spare_gates {NAND2x1 NOR2x1 INVx1 INVx1 AOI22x1 OAI22x1 AO22x1 XOR2x1 BUFx2}
 set spare_copies 2
 set spare_share 0.036
 set spare_reach 22.0
-set spare_flops 4
+
+# Spare scan flops for the B stepping stand beside the registers that each
+# change joins, with D tied, and join the chains like any flop. The fill
+# suppression flag goes beside the walker's slot steps and fill enables, CTRL
+# bit 7 beside the CTRL register on pclk, and its core shadow beside the shadow
+# on clk. None of these registers is behind a clock gate.
+set spare_flops {walker 4 apb 4 shadow 1}
+set walker_fill_registers {u_walker.step_q* u_walker.fill_pending_q* u_walker.fill_write_q* u_walker.pwc_fill_pending_q*}
 
 proc spare_master {name} {
     [ord::get_db] findMaster ${name}_ASAP7_75t_L
@@ -72,7 +77,7 @@ proc spare_centre {insts} {
 }
 
 proc insert_spares {report} {
-    global spare_gates spare_copies spare_share spare_reach spare_flops
+    global spare_gates spare_copies spare_share spare_reach spare_flops walker_fill_registers
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -143,37 +148,50 @@ proc insert_spares {report} {
         incr group
     }
 
-    # Spare flops: beside the walker and the control shadow on clk, and among
-    # the pclk flops on pclk. Flops stay free of dont_touch, which the clock
-    # tree builder refuses.
+    # B-stepping flops. The shadow is every clk flop that a pclk flop feeds,
+    # and the CTRL register every pclk flop that feeds the shadow. Flops stay
+    # free of dont_touch, which the clock tree builder refuses.
     set walker {}
     set shadow {}
     set apb {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set source [clock_source [[$inst findITerm CLK] getNet]]
-        if {$source eq "pclk"} {
-            lappend apb $inst
-        } elseif {[string match u_walker.* [$inst getName]]} {
-            lappend walker $inst
-        } elseif {$source eq "clk" && [fed_by_clock [[$inst findITerm D] getNet] pclk]} {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach pattern $walker_fill_registers {
+            if {[string match $pattern $name]} {
+                lappend walker $inst
+                break
+            }
+        }
+        if {[clock_source [[$inst findITerm CLK] getNet]] ne "clk"} continue
+        set sources [source_flops [[$inst findITerm D] getNet] pclk]
+        if {[llength $sources]} {
             lappend shadow $inst
+            foreach source $sources {
+                if {$source ni $apb} {
+                    lappend apb $source
+                }
+            }
         }
     }
     set scan_enable [[$block findBTerm scan_en] getNet]
-    foreach {place flops clock} [list walker $walker clk shadow $shadow clk apb $apb pclk] {
+    set flop_count 0
+    set targets {}
+    foreach {place flops clock} [list walker $walker clk apb $apb pclk shadow $shadow clk] {
         if {![llength $flops]} {
             error "spares: no flops found for the $place spares"
         }
         lassign [nearest_row_point {*}[spare_centre $flops]] x y
         set tie_net [make_tie spare_${place}_tie $x $y]
         set clock_net [[$block findBTerm $clock] getNet]
-        for {set index 0} {$index < $spare_flops} {incr index} {
+        for {set index 0} {$index < [dict get $spare_flops $place]} {incr index} {
             set flop [make_spare spare_${place}_flop_$index SDFHx1 $x $y $tie_net D]
             [$flop findITerm CLK] connect $clock_net
             [$flop findITerm SE] connect $scan_enable
             set spare_area [expr {$spare_area + [area_of [$flop getMaster]]}]
+            incr flop_count
         }
+        lappend targets [format "%s_target_um\t%.2f %.2f" $place [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
 
     # Repair would otherwise buffer the tie nets.
@@ -189,32 +207,35 @@ proc insert_spares {report} {
     puts $file [format "cell_area_um2\t%.1f" $cell_area]
     puts $file [format "spare_area_um2\t%.1f" $spare_area]
     puts $file [format "spare_share_pct\t%.2f" [expr {100 * $spare_area / $cell_area}]]
+    puts $file [join $targets \n]
     close $file
     puts [format "spares: %d groups at a %.1f um pitch and %d flops, %.2f%% of the cell area" \
-        $group $pitch [expr {3 * $spare_flops}] [expr {100 * $spare_area / $cell_area}]]
+        $group $pitch $flop_count [expr {100 * $spare_area / $cell_area}]]
 }
 
-# Whether a register of the named clock feeds the net within a few gates.
-proc fed_by_clock {net clock {depth 0}} {
+# The registers of the named clock that feed the net within a few gates.
+proc source_flops {net clock {depth 0}} {
     if {$net eq "NULL" || $depth > 3} {
-        return 0
+        return {}
     }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-        return 0
+        return {}
     }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        return [expr {[clock_source [[$inst findITerm CLK] getNet]] eq $clock}]
+        if {[clock_source [[$inst findITerm CLK] getNet]] eq $clock} {
+            return [list $inst]
+        }
+        return {}
     }
+    set flops {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            if {[fed_by_clock [$iterm getNet] $clock [expr {$depth + 1}]]} {
-                return 1
-            }
+            lappend flops {*}[source_flops [$iterm getNet] $clock [expr {$depth + 1}]]
         }
     }
-    return 0
+    return $flops
 }
 
 proc bucket_of {x y size} {
