@@ -212,6 +212,13 @@ A permission fault does not stop the walk's result from being kept in the TLB, a
 
 The TLB keeps, for each translated 4 KiB guest page, the walk's result under the current VMID and, unless the guest leaf was global, the current ASID. A later op of the same context that touches the page may be answered from the TLB without reads. The TLB is not coherent with the tables: after a table change, software must invalidate (see below) before it relies on the change.
 
+Replacement
+~~~~~~~~~~~
+
+The TLB holds a page in bank ``vpn[1:0]``, set ``vpn[8:2]``, in one of 4 ways. The partial-walk cache holds a guest table page in set ``gpa[5:0]``, in one of 4 ways. Both choose the way of a new entry in the same order: the way that already holds the same page (for the TLB, same tag and VMID, and same ASID unless either entry is global), else the lowest-numbered invalid way, else the pseudo-LRU victim. A TLB fill that matches several ways writes the lowest and invalidates the others, so a page is never held twice.
+
+Each set keeps a 3-bit tree. Bit 0 names the less recent pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 the less recent of ways 0 and 1, and bit 2 the less recent of ways 2 and 3. The victim is the less recent way of the less recent pair. A TLB hit, a cache hit and every fill written make their way the most recent. The tree is 0 after reset. The replacement order is visible only through which pages later miss, in the L2 reads and the counters.
+
 Context
 -------
 
