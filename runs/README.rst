@@ -86,3 +86,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,840
      - 61.6%
+   * - `008 <008_spare_flops.rst>`_
+     - 65e5da1
+     - GDS
+     - +52.8 (+59.8)
+     - 0
+     - +8.3 (+8.1)
+     - 0
+     - 0
+     - 9,898
+     - 61.7%
