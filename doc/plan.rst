@@ -177,10 +177,10 @@ The outline is an L in a bounding box of 264.384 by 190.08 um (1.39:1), with the
      - 10,216
 
 * A bank block is a column of its 4 tag macros, flipped so that their pins face right, a 16 um channel, and a column of its 4 data macros facing left: 49.44 by 86.688 um. The compare, way select, result register and pseudo-LRU state sit in the channel, within 8 um of every macro pin.
-* Banks 0 and 1 hang from the top edge of the left part (x 15.12 and 79.49, y 103.68 to 190.08). Banks 2 and 3 sit in the bottom-right corner (x 150.55 and 214.944, y 0 to 86.4), bank 3 flush with the right edge. Their channels lie 80 to 160 um from the inner corner, which sets the GEN and MRG wire budgets below.
+* Banks 0 and 1 hang from the top edge of the left part (x 15.12 and 79.49, y 103.68 to 190.08). Banks 2 and 3 sit in the bottom-right corner (x 150.55 and 214.944, y 0 to 86.688), bank 3 flush with the right edge. Their channels lie 80 to 160 um from the inner corner, which sets the GEN and MRG wire budgets below.
 * Macro origins sit on multiples of 0.048 um in y, the M4 pitch, so every macro pin lies on an M4 track. Macros use only N and FN orientation. Macros sit flush with an edge or at least 14 um from it and from each other, because narrower rows get no taps. The one exception is the stack of four macros in a bank column, which keeps a gap of 0.096 um (two M4 pitches) under a placement blockage, because the lowest read pin of a macro abutting the one below broke the wide-metal M4 spacing (runs record 006). A bank block is then 86.688 um high.
-* The two cache macros face each other across a 16 um channel in the bottom-left corner (x 0 to 82.5, y 0 to 46.8). The walker sits to their right (x 82.5 to 150), above the walk pins, which take x 85 to 146 of the bottom edge.
-* The splitter, crossbars, table, output queue and credit register sit around the notch's inner corner, where the request and translation pins are. The request register and DEC fill the 15.36 um gap between bank 1 and the request pins, and the output registers the 19.44 um strip between banks 2 and 3 and the translation pins. The APB, context and invalidation registers sit along the left edge above the cache, whose pins take y 47 to 190 of that edge.
+* The two cache macros face each other across a 16 um channel in the bottom-left corner (x 0 to 82.5, y 0 to 46.8). The walk pins take x 85 to 146 of the bottom edge. The plan put the walker above them, but the placer, which has no fence, put the walker's slots above the cache (x 13 to 56 um) and the pending-vector table above the walk pins (x 82.5 to 150 um), and timing closed so (runs record 008). The B-stepping spares sit beside the walker where it is placed.
+* The splitter, crossbars, table, output queue and credit register sit around the notch's inner corner, where the request and translation pins are. The request register and DEC fill the 15.36 um gap between bank 1 and the request pins, and the output registers the 19.152 um strip between banks 2 and 3 and the translation pins. The APB, context and invalidation registers sit along the left edge above the cache, whose pins take y 47 to 190 of that edge.
 * The top arm must be at least 141 um wide (two bank blocks and three 14 um gaps) and the bottom-right arm at least 106 um high (a bank block and the output strip). At 62%, 1.4:1 and a fifth notched this holds with about 9,000 um2 of standard cells or more. The outline is recomputed from the placed cell area of the frozen RTL and then frozen.
 
 Power grid
