@@ -41,6 +41,7 @@
       "+test=context",
       "+test=registers",
       "+test=resets",
+      "+test=replacement",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

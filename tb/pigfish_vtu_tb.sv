@@ -1285,21 +1285,45 @@ module pigfish_vtu_tb;
     end
   endtask
 
+  // Reset pulses run in processes of their own, so a test can work during one
+  // without a fork. The coverage build of Verilator splits the long main process
+  // and loses the join of a fork inside it.
+  int core_reset_cycles = 0;
+  int apb_reset_cycles = 0;
+  int apb_reset_delay = 0;
+
+  initial forever begin : core_reset_driver
+    wait (core_reset_cycles != 0);
+    pulse_core_reset(core_reset_cycles);
+    core_reset_cycles = 0;
+  end
+
+  initial forever begin : apb_reset_driver
+    wait (apb_reset_cycles != 0);
+    repeat (apb_reset_delay)
+      @(posedge pclk);
+    pulse_apb_reset(apb_reset_cycles);
+    apb_reset_delay = 0;
+    apb_reset_cycles = 0;
+  end
+
+  function automatic void start_core_reset(int cycles);
+    core_reset_cycles = cycles;
+  endfunction
+
+  function automatic void start_apb_reset(int cycles, int delay = 0);
+    apb_reset_delay = delay;
+    apb_reset_cycles = cycles;
+  endfunction
+
+  task automatic wait_resets();
+    wait (core_reset_cycles == 0 && apb_reset_cycles == 0);
+  endtask
+
   task automatic power_up();
-    fork
-      begin
-        repeat (8)
-          @(posedge clk);
-        #(period_ns / 4.0);
-        rst_n = 1;
-      end
-      begin
-        repeat (4)
-          @(posedge pclk);
-        #2.5;
-        presetn = 1;
-      end
-    join
+    start_core_reset(8);
+    start_apb_reset(4);
+    wait_resets();
     wait_open();
   endtask
 
@@ -2750,12 +2774,11 @@ module pigfish_vtu_tb;
     apb_write(REG_CTRL, value);
     repeat (offset)
       @(posedge pclk);
-    fork
-      if (which != 1)
-        pulse_core_reset(8);
-      if (which != 0)
-        pulse_apb_reset(4);
-    join
+    if (which != 1)
+      start_core_reset(8);
+    if (which != 0)
+      start_apb_reset(4);
+    wait_resets();
     expected_ctrl = (which == 0) ? (value & ctrl_mask()) : 32'h0;
     ctrl_model = expected_ctrl;
     if (which != 1)
@@ -2815,21 +2838,18 @@ module pigfish_vtu_tb;
 
     // An access in the first cycle after rst_n ends: op, context, invalidation
     for (int i = 0; i < 3; i++) begin
-      fork
-        pulse_core_reset(8);
-        begin
-          cycles(2);
-          greedy = 1;
-          case (i)
-            0: void'(send(page_op(REGION_E)));
-            1: begin
-              ctx_queue.push_back(ctx1);
-              ctx_requested++;
-            end
-            default: invalidate(3'd0, 16'h0, 16'h0, 36'h0, 0);
-          endcase
+      start_core_reset(8);
+      cycles(2);
+      greedy = 1;
+      case (i)
+        0: void'(send(page_op(REGION_E)));
+        1: begin
+          ctx_queue.push_back(ctx1);
+          ctx_requested++;
         end
-      join
+        default: invalidate(3'd0, 16'h0, 16'h0, 36'h0, 0);
+      endcase
+      wait_resets();
       wait_open();
       wait_idle();
       greedy = 0;
@@ -2840,13 +2860,10 @@ module pigfish_vtu_tb;
 
     // A snapshot asked for during rst_n completes after it with zeros
     snapshot(earlier);
-    fork
-      pulse_core_reset(120);
-      begin
-        cycles(12);
-        apb_write(REG_SNAP, 32'h1);
-      end
-    join
+    start_core_reset(120);
+    cycles(12);
+    apb_write(REG_SNAP, 32'h1);
+    wait_resets();
     wait_open();
     begin
       logic [31:0] status;
@@ -2869,13 +2886,9 @@ module pigfish_vtu_tb;
     snapshot(earlier);
     auto_traffic = 1;
     cycles(200);
-    fork
-      begin
-        @(posedge pclk);
-        pulse_apb_reset(4 + $urandom_range(0, 3));
-      end
-      apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
-    join
+    start_apb_reset(4 + $urandom_range(0, 3), 1);
+    apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
+    wait_resets();
     apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
     apb_expect(REG_CTRL, 32'h0);
     apb_expect(REG_HITS, 32'h0);
@@ -2896,10 +2909,9 @@ module pigfish_vtu_tb;
       write_ctrl(CTRL_COUNT_EN);
       auto_traffic = 1;
       cycles($urandom_range(50, 400));
-      fork
-        pulse_core_reset(8);
-        pulse_apb_reset(4);
-      join
+      start_core_reset(8);
+      start_apb_reset(4);
+      wait_resets();
       auto_traffic = 0;
       wait_open();
       apb_expect(REG_CTRL, 32'h0);
@@ -2922,11 +2934,160 @@ module pigfish_vtu_tb;
   endtask
 
   // =========================================================================
+  // REPLACEMENT
+  // =========================================================================
+
+  // One TLB set as the specification orders its ways
+  logic [68:0] set_way_key[4];
+  bit          set_way_valid[4];
+  logic [2:0]  set_tree;
+
+  function automatic void set_touch(int way);
+    if (way < 2) begin
+      set_tree[0] = 1;
+      set_tree[1] = (way == 0);
+    end else begin
+      set_tree[0] = 0;
+      set_tree[2] = (way == 2);
+    end
+  endfunction
+
+  // Returns whether the page hits, and fills it when it misses
+  function automatic bit set_access(logic [68:0] key);
+    int way;
+    for (int w = 0; w < 4; w++)
+      if (set_way_valid[w] && set_way_key[w] == key) begin
+        set_touch(w);
+        return 1;
+      end
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (!set_way_valid[w])
+        way = w;
+    if (way < 0)
+      way = set_tree[0] ? (set_tree[2] ? 3 : 2) : (set_tree[1] ? 1 : 0);
+    set_way_key[way] = key;
+    set_way_valid[way] = 1;
+    set_touch(way);
+    return 0;
+  endfunction
+
+  // A single page op on a quiet unit; true when it made no L2 read
+  task automatic quiet_lookup(logic [35:0] vpn, output bit hit);
+    l2_log.delete();
+    l2_logging = 1;
+    void'(send(page_op(vpn, 0, 0)));
+    wait_idle();
+    l2_logging = 0;
+    hit = l2_log.size() == 0;
+  endtask
+
+  task automatic test_replacement();
+    logic [35:0] pages[$];
+    logic [35:0] vpn;
+    logic [68:0] key;
+    bit hit;
+    bit predicted;
+    int pick;
+    int misses;
+
+    set_context(ctx1);
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+
+    // Six pages of one TLB set, in random order, with single invalidations
+    for (int k = 0; k < 6; k++) begin
+      pages.push_back(36'h4_0000_0005 + (36'(k) << 9));
+      map_page(ctx1, pages[k], 1, 1, 1, 1, 1);
+    end
+    foreach (set_way_valid[w])
+      set_way_valid[w] = 0;
+    set_tree = '0;
+    misses = 0;
+    for (int step = 0; step < 70; step++) begin
+      pick = (step < 4) ? step : $urandom_range(0, 5);
+      key = tlb_key(ctx1.vmid, ctx1.asid, 0, pages[pick]);
+      if (step >= 4 && $urandom_range(0, 9) == 0) begin
+        invalidate(3'd3, ctx1.vmid, 16'h0, pages[pick]);
+        wait_idle();
+        for (int w = 0; w < 4; w++)
+          if (set_way_valid[w] && set_way_key[w] == key)
+            set_way_valid[w] = 0;
+      end
+      predicted = set_access(key);
+      quiet_lookup(pages[pick], hit);
+      misses += !hit;
+      if (hit != predicted)
+        fail($sformatf("replacement: step %0d, page %0d %s, expected a %s", step, pick,
+                       hit ? "hit" : "missed", predicted ? "hit" : "miss"));
+    end
+    $display("replacement: %0d misses in 70 lookups of six pages in one set", misses);
+
+    // One missed page at each place of a 64-page op
+    set_context(ctx1);
+    void'(send(make_op({REGION_E, 12'h0}, 4096, 64, 3)));
+    wait_idle();
+    for (int k = 0; k < 64; k += (k < 4 || k > 59 || (k >= 30 && k <= 34)) ? 1 : 7) begin
+      invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(k));
+      wait_idle();
+      l2_log.delete();
+      l2_logging = 1;
+      void'(send(make_op({REGION_E, 12'h0}, 4096, 64, 3, k % 2, 1)));
+      wait_idle();
+      l2_logging = 0;
+      if (l2_log.size() == 0)
+        fail($sformatf("page %0d of a 64-page op was invalidated but not walked", k));
+    end
+
+    // A global page of one address space hits from the other
+    for (int p = 0; p < 16; p += 5) begin
+      set_context(ctx1);
+      quiet_lookup(REGION_D + 36'(p), hit);
+      set_context(ctx2);
+      quiet_lookup(REGION_D + 36'(p), hit);
+      if (!hit)
+        fail($sformatf("global page %h missed in the second address space", REGION_D + 36'(p)));
+      set_context(ctx3);
+      quiet_lookup(REGION_D + 36'(p), hit);
+    end
+
+    // Walk cache sets filled past their ways, then walked again from it
+    set_context(ctx1);
+    for (int k = 0; k < 300; k++)
+      map_page(ctx1, 36'h5_0000_0000 + (36'(k) << 9) + 36'(k % 7), 1, 1, 1, 1, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 300; k++)
+        void'(send(page_op(36'h5_0000_0000 + (36'(k) << 9) + 36'(k % 7), 0, 1)));
+      wait_idle();
+      invalidate(3'd2, ctx1.vmid, ctx1.asid, 36'h0);
+      wait_idle();
+    end
+    for (int k = 299; k >= 0; k -= 3)
+      void'(send(page_op(36'h5_0000_0000 + (36'(k) << 9) + 36'(k % 7), 1, 1)));
+    wait_idle();
+  endtask
+
+  // =========================================================================
   // RANDOM
   // =========================================================================
 
-  task automatic test_random();
+  // Register traffic beside the random workload
+  int register_rounds = 0;
+
+  initial forever begin : register_traffic
     logic [31:0] values[4];
+    wait (register_rounds != 0);
+    write_ctrl($urandom_range(0, 1) ? CTRL_COUNT_EN : 32'h0);
+    snapshot(values);
+    apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
+    repeat ($urandom_range(20, 200))
+      @(posedge pclk);
+    register_rounds--;
+  end
+
+  task automatic test_random();
     logic [35:0] vpn;
     int length;
 
@@ -2941,38 +3102,27 @@ module pigfish_vtu_tb;
     detect_stepping();
     auto_traffic = 1;
     traffic_profile = 0;
-    fork
-      begin
-        repeat (length / 500) begin
-          cycles($urandom_range(200, 800));
-          case ($urandom_range(0, 5))
-            0: set_context(contexts[$urandom_range(0, 3)]);
-            1: invalidate(3'($urandom_range(0, 7)), contexts[$urandom_range(0, 3)].vmid,
-                          contexts[$urandom_range(0, 3)].asid, REGION_A + 36'($urandom_range(0, 255)));
-            2: begin
-              vpn = REGION_A + 36'($urandom_range(0, 255));
-              if (region_a_kind[1][int'(vpn - REGION_A)] == 0) begin
-                remap_page(ctx1, vpn);
-                tables_changed();
-                invalidate(3'd4, ctx1.vmid, ctx1.asid, vpn, 0);
-              end
-            end
-            3: xlat_ready_pct = $urandom_range(30, 100);
-            4: repeat ($urandom_range(1, 30)) xlat_plan.push_back(0);
-            default: l2_latency_max = l2_latency_min + $urandom_range(0, 120);
-          endcase
+    register_rounds = 8;
+    repeat (length / 500) begin
+      cycles($urandom_range(200, 800));
+      case ($urandom_range(0, 5))
+        0: set_context(contexts[$urandom_range(0, 3)]);
+        1: invalidate(3'($urandom_range(0, 7)), contexts[$urandom_range(0, 3)].vmid,
+                      contexts[$urandom_range(0, 3)].asid, REGION_A + 36'($urandom_range(0, 255)));
+        2: begin
+          vpn = REGION_A + 36'($urandom_range(0, 255));
+          if (region_a_kind[1][int'(vpn - REGION_A)] == 0) begin
+            remap_page(ctx1, vpn);
+            tables_changed();
+            invalidate(3'd4, ctx1.vmid, ctx1.asid, vpn, 0);
+          end
         end
-      end
-      begin
-        repeat (8) begin
-          write_ctrl($urandom_range(0, 1) ? CTRL_COUNT_EN : 32'h0);
-          snapshot(values);
-          apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
-          repeat ($urandom_range(20, 200))
-            @(posedge pclk);
-        end
-      end
-    join
+        3: xlat_ready_pct = $urandom_range(30, 100);
+        4: repeat ($urandom_range(1, 30)) xlat_plan.push_back(0);
+        default: l2_latency_max = l2_latency_min + $urandom_range(0, 120);
+      endcase
+    end
+    wait (register_rounds == 0);
     auto_traffic = 0;
     wait_idle();
   endtask
@@ -3020,6 +3170,7 @@ module pigfish_vtu_tb;
       "registers": test_registers();
       "resets": test_resets();
       "random": test_random();
+      "replacement": test_replacement();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
