@@ -301,7 +301,15 @@ module pigfish_vtu_tb;
   } l2_read_t;
   l2_read_t l2_slot[SLOTS];
   logic [44:0] l2_log[$];
+  longint      l2_log_cycle[$];
   bit          l2_logging = 0;
+  longint      l2_last_response = -1;
+
+  // Directed timing around invalidations
+  queued_op_t after_inv[$];                  // presented in the cycle after the next transfer
+  inv_t       inv_after_accept;              // sent as soon as op inv_after_serial is accepted
+  longint     inv_after_serial = -1;
+  longint     inv_sweep_end = -1;
 
   // Reset tracking
   longint rst_low_ticks = 0;
@@ -929,6 +937,10 @@ module pigfish_vtu_tb;
       credits--;
       presented = 0;
       last_activity = cycle;
+      if (presented_op.serial == inv_after_serial) begin
+        inv_queue.push_back(inv_after_accept);
+        inv_after_serial = -1;
+      end
     end
 
     if (ctx_fire) begin
@@ -947,12 +959,16 @@ module pigfish_vtu_tb;
       inv_transfer_cycle = cycle;
       inv_sweep_open = 1;
       sweep_unblocked = 1;
+      inv_sweep_end = -1;
+      if (after_inv.size() > 0)
+        dispatch_queue.push_front(after_inv.pop_front());
     end
     if (inv_sweep_open) begin
       if (!xlat_ready || ctx_valid || inv_valid || outstanding.num() >= ENTRIES)
         sweep_unblocked = 0;
       if (req_ready === 1'b1 && cycle > inv_transfer_cycle) begin
         inv_sweep_open = 0;
+        inv_sweep_end = cycle;
         if (cycle - inv_transfer_cycle > inv_sweep_worst)
           inv_sweep_worst = int'(cycle - inv_transfer_cycle);
       end else if (cycle - inv_transfer_cycle > 330 && sweep_unblocked && bound_strict) begin
@@ -977,13 +993,16 @@ module pigfish_vtu_tb;
       if (l2_slot[id].err)
         l2_reads_poisoned++;
       l2_slot[id].due = cycle + $urandom_range(l2_latency_min, l2_latency_max);
-      if (l2_logging)
+      if (l2_logging) begin
         l2_log.push_back(l2_req_addr);
+        l2_log_cycle.push_back(cycle);
+      end
     end
     if (l2_rsp_fire) begin
       if (l2_slot[int'(l2_rsp_id)].busy)
         l2_slot[int'(l2_rsp_id)].busy = 0;
       rsp_taken = 1;
+      l2_last_response = cycle;
     end
     begin
       int busy = 0;
@@ -2937,39 +2956,70 @@ module pigfish_vtu_tb;
   // REPLACEMENT
   // =========================================================================
 
-  // One TLB set as the specification orders its ways
-  logic [68:0] set_way_key[4];
-  bit          set_way_valid[4];
-  logic [2:0]  set_tree;
+  // TLB sets and walk cache sets as the specification orders their ways
+  typedef struct {
+    logic [68:0] key[4];
+    bit          valid[4];
+    logic [2:0]  tree;
+  } way_set_t;
 
-  function automatic void set_touch(int way);
+  way_set_t tlb_sets[int];
+  way_set_t cache_sets[int];
+
+  function automatic void touch_way(ref way_set_t set, input int way);
     if (way < 2) begin
-      set_tree[0] = 1;
-      set_tree[1] = (way == 0);
+      set.tree[0] = 1;
+      set.tree[1] = (way == 0);
     end else begin
-      set_tree[0] = 0;
-      set_tree[2] = (way == 2);
+      set.tree[0] = 0;
+      set.tree[2] = (way == 2);
     end
   endfunction
 
-  // Returns whether the page hits, and fills it when it misses
-  function automatic bit set_access(logic [68:0] key);
+  // Returns whether the key hits, and fills it when it misses
+  function automatic bit access_set(ref way_set_t set, input logic [68:0] key);
     int way;
     for (int w = 0; w < 4; w++)
-      if (set_way_valid[w] && set_way_key[w] == key) begin
-        set_touch(w);
+      if (set.valid[w] && set.key[w] == key) begin
+        touch_way(set, w);
         return 1;
       end
     way = -1;
     for (int w = 3; w >= 0; w--)
-      if (!set_way_valid[w])
+      if (!set.valid[w])
         way = w;
     if (way < 0)
-      way = set_tree[0] ? (set_tree[2] ? 3 : 2) : (set_tree[1] ? 1 : 0);
-    set_way_key[way] = key;
-    set_way_valid[way] = 1;
-    set_touch(way);
+      way = set.tree[0] ? (set.tree[2] ? 3 : 2) : (set.tree[1] ? 1 : 0);
+    set.key[way] = key;
+    set.valid[way] = 1;
+    touch_way(set, way);
     return 0;
+  endfunction
+
+  function automatic way_set_t empty_set();
+    way_set_t set;
+    set.tree = '0;
+    foreach (set.valid[w]) begin
+      set.valid[w] = 0;
+      set.key[w] = '0;
+    end
+    return set;
+  endfunction
+
+  // L2 reads of a quiet walk of vpn, with the walk cache model updated
+  function automatic int expected_walk_reads(context_t ctx, logic [35:0] vpn);
+    int count;
+    int set;
+    void'(mem.compute_walk(ctx, vpn));
+    count = mem.reads.size();
+    foreach (mem.table_gpas[i]) begin
+      set = int'(mem.table_gpas[i][5:0]);
+      if (!cache_sets.exists(set))
+        cache_sets[set] = empty_set();
+      if (access_set(cache_sets[set], 69'({ctx.vmid, mem.table_gpas[i]})))
+        count -= mem.table_reads[i];
+    end
+    return count;
   endfunction
 
   // A single page op on a quiet unit; true when it made no L2 read
@@ -2983,6 +3033,7 @@ module pigfish_vtu_tb;
   endtask
 
   task automatic test_replacement();
+    int table_set;
     logic [35:0] pages[$];
     logic [35:0] vpn;
     logic [68:0] key;
@@ -2997,33 +3048,77 @@ module pigfish_vtu_tb;
     invalidate(3'd0, 16'h0, 16'h0, 36'h0);
     wait_idle();
 
-    // Six pages of one TLB set, in random order, with single invalidations
-    for (int k = 0; k < 6; k++) begin
-      pages.push_back(36'h4_0000_0005 + (36'(k) << 9));
-      map_page(ctx1, pages[k], 1, 1, 1, 1, 1);
-    end
-    foreach (set_way_valid[w])
-      set_way_valid[w] = 0;
-    set_tree = '0;
+    // Six pages of one TLB set in each bank, in random order, with single invalidations
+    tlb_sets.delete();
     misses = 0;
-    for (int step = 0; step < 70; step++) begin
-      pick = (step < 4) ? step : $urandom_range(0, 5);
-      key = tlb_key(ctx1.vmid, ctx1.asid, 0, pages[pick]);
-      if (step >= 4 && $urandom_range(0, 9) == 0) begin
-        invalidate(3'd3, ctx1.vmid, 16'h0, pages[pick]);
-        wait_idle();
-        for (int w = 0; w < 4; w++)
-          if (set_way_valid[w] && set_way_key[w] == key)
-            set_way_valid[w] = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      pages.delete();
+      for (int k = 0; k < 6; k++) begin
+        pages.push_back(36'h4_0000_0014 + 36'(bank) + (36'(k) << 9));
+        map_page(ctx1, pages[k], 1, 1, 1, 1, 1);
       end
-      predicted = set_access(key);
-      quiet_lookup(pages[pick], hit);
-      misses += !hit;
-      if (hit != predicted)
-        fail($sformatf("replacement: step %0d, page %0d %s, expected a %s", step, pick,
-                       hit ? "hit" : "missed", predicted ? "hit" : "miss"));
+      tlb_sets[bank] = empty_set();
+      for (int step = 0; step < 40; step++) begin
+        pick = (step < 4) ? step : $urandom_range(0, 5);
+        key = tlb_key(ctx1.vmid, ctx1.asid, 0, pages[pick]);
+        if (step >= 4 && $urandom_range(0, 9) == 0) begin
+          invalidate(3'd3, ctx1.vmid, 16'h0, pages[pick]);
+          wait_idle();
+          for (int w = 0; w < 4; w++)
+            if (tlb_sets[bank].valid[w] && tlb_sets[bank].key[w] == key)
+              tlb_sets[bank].valid[w] = 0;
+        end
+        predicted = access_set(tlb_sets[bank], key);
+        quiet_lookup(pages[pick], hit);
+        misses += !hit;
+        if (hit != predicted)
+          fail($sformatf("replacement: bank %0d step %0d, page %0d %s, expected a %s", bank, step, pick,
+                         hit ? "hit" : "missed", predicted ? "hit" : "miss"));
+      end
     end
-    $display("replacement: %0d misses in 70 lookups of six pages in one set", misses);
+    $display("replacement: %0d TLB misses in 160 lookups", misses);
+
+    // Six level-0 tables in one walk cache set, walked in random order
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    cache_sets.delete();
+    map_page(ctx1, 36'h4_4000_0000, 1, 1, 1, 1, 1);
+    table_set = 0;
+    void'(mem.compute_walk(ctx1, 36'h4_4000_0000));
+    for (int s = 0; s < 64; s++) begin
+      bit used = 0;
+      foreach (mem.table_gpas[i])
+        if (int'(mem.table_gpas[i][5:0]) == s)
+          used = 1;
+      if (!used) begin
+        table_set = s;
+        break;
+      end
+    end
+    pages.delete();
+    for (int k = 0; k < 6; k++) begin
+      logic [35:0] table_gpa;
+      vpn = 36'h4_4000_0000 + (36'(k + 1) << 9);
+      table_gpa = 36'h7_8000_0000 + (36'(k) << 6) + 36'(table_set);
+      mem.host_map(ctx1.hroot, table_gpa, mem.alloc_host_page(), 0, 1, 1, 4'h0);
+      mem.write_word(mem.guest_entry_address(ctx1, vpn, 1), mem.make_entry(table_gpa, 1, 0, 0, 0, 0, 0, 4'h0, 0));
+      map_page(ctx1, vpn, 1, 1, 1, 1, 1);
+      pages.push_back(vpn);
+    end
+    misses = 0;
+    for (int step = 0; step < 40; step++) begin
+      int expected;
+      pick = (step < 6) ? step : $urandom_range(0, 5);
+      expected = expected_walk_reads(ctx1, pages[pick]);
+      quiet_lookup(pages[pick], hit);
+      if (l2_log.size() != expected)
+        fail($sformatf("walk cache replacement: step %0d, page %0d made %0d reads, expected %0d", step, pick,
+                       l2_log.size(), expected));
+      misses += l2_log.size();
+      invalidate(3'd3, ctx1.vmid, 16'h0, pages[pick]);
+      wait_idle();
+    end
+    $display("walk cache replacement: %0d reads in 40 walks", misses);
 
     // One missed page at each place of a 64-page op
     set_context(ctx1);
@@ -3041,16 +3136,40 @@ module pigfish_vtu_tb;
         fail($sformatf("page %0d of a 64-page op was invalidated but not walked", k));
     end
 
-    // A global page of one address space hits from the other
-    for (int p = 0; p < 16; p += 5) begin
-      set_context(ctx1);
-      quiet_lookup(REGION_D + 36'(p), hit);
-      set_context(ctx2);
+    // Global and private pages walked together, then looked up from the other address space
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    set_context(ctx1);
+    for (int p = 0; p < 16; p++) begin
+      void'(send(page_op(REGION_D + 36'(p), 0, 0)));
+      void'(send(page_op(REGION_A + 36'(p * 5), 0, 0)));
+    end
+    wait_idle();
+    set_context(ctx2);
+    for (int p = 0; p < 16; p++) begin
       quiet_lookup(REGION_D + 36'(p), hit);
       if (!hit)
         fail($sformatf("global page %h missed in the second address space", REGION_D + 36'(p)));
-      set_context(ctx3);
-      quiet_lookup(REGION_D + 36'(p), hit);
+    end
+    for (int p = 0; p < 16; p++)
+      void'(send(page_op(REGION_A + 36'(p * 5), 0, 0)));
+    wait_idle();
+
+    // Many ops at once, each with page 32 its only miss, so that every table entry has one
+    set_context(ctx1);
+    void'(send(make_op({REGION_E, 12'h0}, 4096, 64, 3)));
+    for (int base = 64; base < 512; base += 64)
+      void'(send(make_op({REGION_E + 36'(base), 12'h0}, 4096, 64, 3)));
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 14; i++)
+        invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(33 * i + 32));
+      wait_idle();
+      for (int i = 0; i < round * 2; i++)
+        void'(send(page_op(REGION_B + 36'(600 + round * 8 + i))));
+      for (int i = 0; i < 14; i++)
+        void'(send(make_op({REGION_E + 36'(33 * i), 12'h0}, 4096, 64, 3)));
+      wait_idle(20000);
     end
 
     // Walk cache sets filled past their ways, then walked again from it
@@ -3067,6 +3186,331 @@ module pigfish_vtu_tb;
     for (int k = 299; k >= 0; k -= 3)
       void'(send(page_op(36'h5_0000_0000 + (36'(k) << 9) + 36'(k % 7), 1, 1)));
     wait_idle();
+  endtask
+
+  // =========================================================================
+  // REVIEW CASES
+  // =========================================================================
+
+  task automatic start_l2_log();
+    l2_log.delete();
+    l2_log_cycle.delete();
+    l2_logging = 1;
+  endtask
+
+  function automatic void follow_invalidation(op_t op, longint serial);
+    queued_op_t queued;
+    queued.op = op;
+    queued.barrier = ctx_requested;
+    queued.serial = serial;
+    queued.keep = 1;
+    after_inv.push_back(queued);
+  endfunction
+
+  // An op presented in the cycle after an invalidation transfer waits for the sweep
+  task automatic op_behind_invalidation();
+    logic [35:0] page;
+    xlat_t expected;
+    longint serial;
+    longint transfer;
+    int earliest;
+
+    set_context(ctx1);
+    earliest = 1000;
+    for (int kind = 0; kind < 8; kind++)
+      for (int bank = 0; bank < 4; bank += 3) begin
+        page = INV_BASE + 36'h20_0000 + 36'(kind * 16 + bank);
+        map_page(ctx1, page, 1, 1, 1, 1, 1);
+        void'(send(page_op(page)));
+        wait_idle();
+        remap_page(ctx1, page);
+        tables_changed();
+        expected = current_xlat(ctx1, page);
+        serial = next_serial++;
+        follow_invalidation(page_op(page), serial);
+        invalidate(3'(kind), ctx1.vmid, ctx1.asid, page);
+        transfer = inv_transfer_cycle;
+        wait_serial(serial);
+        wait_idle();
+        if (!finished.exists(serial)) begin
+          fail($sformatf("S1: op on page %h behind kind %0d never finished", page, kind));
+          continue;
+        end
+        if (finished[serial].accepted <= transfer || finished[serial].accepted < inv_sweep_end)
+          fail($sformatf("S1: op on page %h accepted in cycle %0d, invalidation of kind %0d in cycle %0d, req_ready back in cycle %0d",
+                         page, finished[serial].accepted, kind, transfer, inv_sweep_end));
+        if (finished[serial].got[0] !== expected)
+          fail($sformatf("S1: op on page %h behind kind %0d got ppn %h, the new tables give %h", page, kind,
+                         finished[serial].got[0].ppn, expected.ppn));
+        if (finished[serial].accepted - transfer < earliest)
+          earliest = int'(finished[serial].accepted - transfer);
+      end
+    $display("S1: ops presented after 16 invalidations were accepted %0d or more cycles after the transfer", earliest);
+  endtask
+
+  // A miss accepted just before an invalidation walks only after the sweep, through the new tables
+  task automatic miss_before_invalidation();
+    logic [35:0] page;
+    logic [35:0] neighbour;
+    logic [35:0] table_gpa;
+    logic [35:0] old_table;
+    logic [35:0] new_table;
+    xlat_t expected;
+    longint serial;
+    int early;
+    int first_read;
+
+    set_context(ctx1);
+    first_read = 1000;
+    for (int round = 0; round < 6; round++) begin
+      page = INV_BASE + 36'h30_0000 + (36'(round) << 9);
+      neighbour = page + 36'd1;
+      map_page(ctx1, page, 1, 1, 1, 1, 1);
+      map_page(ctx1, neighbour, 1, 1, 1, 1, 1);
+
+      // the walk cache learns where the level-0 table lies
+      void'(send(page_op(neighbour)));
+      wait_idle();
+
+      // the table moves to another host page and the page is remapped in it
+      table_gpa = mem.read_word(mem.guest_entry_address(ctx1, page, 1)) >> 12;
+      old_table = mem.host_lookup(ctx1.hroot, table_gpa);
+      new_table = mem.alloc_host_page();
+      for (int e = 0; e < 512; e++)
+        if (mem.words.exists({old_table, 9'(e)}))
+          mem.write_word({new_table, 9'(e)}, mem.words[{old_table, 9'(e)}]);
+      mem.host_map(ctx1.hroot, table_gpa, new_table, 0, 1, 1, 4'h0);
+      remap_page(ctx1, page);
+      tables_changed();
+      expected = current_xlat(ctx1, page);
+
+      if (round % 2 == 1)
+        for (int i = 0; i < 3; i++)
+          void'(send(hit_op(4)));
+      serial = send(page_op(page), 1);
+      inv_after_accept.kind = (round % 3 == 2) ? 3'd0 : 3'd1;
+      inv_after_accept.vmid = ctx1.vmid;
+      inv_after_accept.asid = ctx1.asid;
+      inv_after_accept.vpn = page;
+      inv_after_serial = serial;
+      start_l2_log();
+      wait_link("invalidation", inv_transferred + 1, 1);
+      wait_serial(serial);
+      wait_idle();
+      l2_logging = 0;
+
+      early = 0;
+      foreach (l2_log_cycle[i])
+        if (l2_log_cycle[i] >= inv_transfer_cycle && (inv_sweep_end < 0 || l2_log_cycle[i] < inv_sweep_end))
+          early++;
+      foreach (l2_log_cycle[i])
+        if (l2_log_cycle[i] >= inv_sweep_end && l2_log_cycle[i] - inv_sweep_end < first_read)
+          first_read = int'(l2_log_cycle[i] - inv_sweep_end);
+      if (early > 0)
+        fail($sformatf("S2: %0d L2 reads between the invalidation transfer (cycle %0d) and req_ready (cycle %0d)",
+                       early, inv_transfer_cycle, inv_sweep_end));
+      if (finished[serial].accepted >= inv_transfer_cycle)
+        fail("S2: the op was meant to be accepted before the invalidation");
+      if (finished[serial].got[0] !== expected)
+        fail($sformatf("S2: page %h got ppn %h after the table moved, the new tables give %h", page,
+                       finished[serial].got[0].ppn, expected.ppn));
+    end
+    $display("S2: walks of ops taken before 6 invalidations read L2 from %0d cycles after req_ready rose", first_read);
+  endtask
+
+  // Faulting walks finish while single-page hits arrive every cycle
+  task automatic faults_under_hits();
+    int kinds[$];
+    int index;
+    int worst;
+    int delay;
+    longint serial;
+
+    set_context(ctx1);
+    warm_region_e(256);
+    l2_latency_min = 10;
+    l2_latency_max = 40;
+    kinds = '{3, 4, 8, 9, 0, 3, 4, 8};
+    worst = 0;
+    foreach (kinds[n]) begin
+      index = -1;
+      for (int i = n * 17; i < REGION_A_PAGES + n * 17; i++)
+        if (region_a_kind[1][i % REGION_A_PAGES] == kinds[n]) begin
+          index = i % REGION_A_PAGES;
+          break;
+        end
+      if (index < 0)
+        continue;
+      invalidate(3'd3, ctx1.vmid, 16'h0, REGION_A + 36'(index));
+      serial = -1;
+      for (int t = 0; t < 400; t++) begin
+        @(posedge clk);
+        while (dispatch_queue.size() < 2)
+          void'(send(page_op(REGION_E + 36'($urandom_range(0, 255)))));
+        if (t == 20)
+          serial = send(page_op(REGION_A + 36'(index)), 1);
+      end
+      wait_serial(serial);
+      wait_idle();
+      delay = int'(finished[serial].first_seen - l2_last_response);
+      if (delay > worst)
+        worst = delay;
+      if (delay > 64)
+        fail($sformatf("S3: page %h (kind %0d) translated %0d cycles after its last L2 response under a hit stream",
+                       REGION_A + 36'(index), kinds[n], delay));
+    end
+    l2_latency_min = 2;
+    l2_latency_max = 12;
+    $display("S3: walk results reached the port at most %0d cycles after their last L2 response", worst);
+  endtask
+
+  // Contiguous 8-page hit ops reach four pages a cycle
+  task automatic eight_page_stream();
+    longint start_cycle;
+    longint start_pages;
+    int rate;
+    op_t op;
+
+    set_context(ctx1);
+    warm_region_e(256);
+    for (int form = 0; form < 2; form++) begin
+      start_cycle = -1;
+      for (int issued = 0; start_cycle < 0 || cycle < start_cycle + 2000; ) begin
+        @(posedge clk);
+        if (start_cycle < 0 && issued >= 40) begin
+          start_cycle = cycle;
+          start_pages = pages_translated;
+        end
+        while (dispatch_queue.size() < 16) begin
+          op = hit_op(8);
+          if (form == 1) begin
+            op.stride = 512;
+            op.count = 64;
+          end
+          void'(send(op));
+          issued++;
+        end
+      end
+      rate = int'((pages_translated - start_pages) * 1000 / 2000);
+      dispatch_queue.delete();
+      wait_idle();
+      $display("S4: 8-page hit ops with stride %0d: %0d pages per 1000 cycles", form ? 512 : 4096, rate);
+      if (rate < 3800)
+        fail($sformatf("S4: 8-page hit ops reached %0d pages per 1000 cycles, below 3800", rate));
+    end
+  endtask
+
+  // CTRL over APB and the core agree after each reset alone
+  task automatic two_pages(output int reads);
+    op_t op;
+    op = make_op({REGION_E + 36'd300, 12'h0}, 4096, 8, 3);
+    start_l2_log();
+    void'(send(op));
+    wait_idle();
+    l2_log.delete();
+    void'(send(op));
+    wait_idle();
+    l2_logging = 0;
+    reads = l2_log.size();
+  endtask
+
+  task automatic reset_agreement();
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] earlier[4];
+    logic [31:0] later[4];
+    int reads;
+
+    set_context(ctx1);
+    for (int round = 0; round < 8; round++) begin
+      value = (round % 4 == 0) ? 32'h0 : (round % 4 == 1) ? CTRL_COUNT_EN :
+              (round % 4 == 2) ? CTRL_FILL_DIS : (CTRL_COUNT_EN | CTRL_FILL_DIS);
+      write_ctrl(value);
+      ctrl_settle();
+      if (value & CTRL_FILL_DIS)
+        fill_disable_maybe = 1;
+
+      if (round < 4) begin
+        // rst_n alone: the core acts on CTRL from the first op it takes
+        pulse_core_reset(8);
+        wait_open();
+        two_pages(reads);
+        snapshot(later);
+        apb_read(REG_CTRL, readback);
+        if (readback !== value)
+          fail($sformatf("S5: CTRL reads %08h after rst_n alone, %08h was written", readback, value));
+        if (readback[0] && (later[0] + later[1] != 16 || later[0] != (readback[1] ? 0 : 8)))
+          fail($sformatf("S5: CTRL %08h after rst_n: %0d hits and %0d misses counted for two 8-page ops",
+                         readback, later[0], later[1]));
+        if (!readback[0] && (later[0] != 0 || later[1] != 0))
+          fail($sformatf("S5: CTRL %08h after rst_n: counters moved", readback));
+        if (reads == 0 && readback[1] || reads != 0 && !readback[1])
+          fail($sformatf("S5: CTRL %08h after rst_n: the repeated op made %0d L2 reads", readback, reads));
+      end else begin
+        // presetn alone: the core is back at CTRL = 0 within 12 pclk cycles
+        snapshot(earlier);
+        pulse_apb_reset(4);
+        repeat (12)
+          @(posedge pclk);
+        two_pages(reads);
+        snapshot(later);
+        apb_read(REG_CTRL, readback);
+        if (readback !== 32'h0)
+          fail($sformatf("S5: CTRL reads %08h after presetn alone", readback));
+        if (later != earlier)
+          fail("S5: counters moved after presetn although CTRL reads 0");
+        if (reads != 0)
+          fail($sformatf("S5: after presetn the repeated op made %0d L2 reads, so FILL_DIS was still in effect", reads));
+        invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'd300);
+        wait_idle();
+      end
+      fill_disable_maybe = 0;
+      set_context(ctx1);
+      invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+      wait_idle();
+    end
+  endtask
+
+  // One 3-cycle stall under a stream of single-page hits
+  task automatic stall_then_hits();
+    int late;
+    int timed;
+
+    set_context(ctx1);
+    warm_region_e(256);
+    late = 0;
+    timed = hit_ops_checked;
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 0; t < 160; t++) begin
+        @(posedge clk);
+        while (dispatch_queue.size() < 2)
+          void'(send(page_op(REGION_E + 36'($urandom_range(0, 255)))));
+        if (t == 40 + round) begin
+          repeat (3)
+            xlat_plan.push_back(0);
+        end
+      end
+      wait_idle();
+    end
+    if (hit_ops_checked - timed < 500)
+      fail($sformatf("S6: only %0d hit ops were timed", hit_ops_checked - timed));
+    $display("S6: %0d single-page hit ops timed around six 3-cycle stalls, worst first translation %0d cycles",
+             hit_ops_checked - timed, worst_hit_latency);
+  endtask
+
+  task automatic test_review();
+    detect_stepping();
+    l2_latency_min = 2;
+    l2_latency_max = 12;
+    worst_hit_latency = 0;
+    stall_then_hits();
+    if (worst_hit_latency > 6)
+      fail($sformatf("S6: a hit op's first translation took %0d cycles", worst_hit_latency));
+    eight_page_stream();
+    op_behind_invalidation();
+    miss_before_invalidation();
+    faults_under_hits();
+    reset_agreement();
   endtask
 
   // =========================================================================
@@ -3152,6 +3596,8 @@ module pigfish_vtu_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     self = process::self();
     self.srandom(seed);
+    // The seed also goes to $urandom, which Verilator seeds where it ignores srandom
+    void'($urandom(seed));
     case (test_name)
       "workload", "pages": watchdog_us = 40.0;
       "walks", "stalls", "context": watchdog_us = 200.0;
@@ -3169,6 +3615,7 @@ module pigfish_vtu_tb;
       "context": test_context();
       "registers": test_registers();
       "resets": test_resets();
+      "review": test_review();
       "random": test_random();
       "replacement": test_replacement();
       default: fail($sformatf("unknown test %s", test_name));

@@ -226,6 +226,7 @@ package vtu_ref_pkg;
     logic [44:0] reads[$];                   // reads of the last walk computed
     logic [35:0] table_gpas[$];              // guest table pages of the last walk
     logic [35:0] table_hpas[$];
+    int          table_reads[$];             // host reads behind each of those
     logic [35:0] next_host_page;
     logic [35:0] next_table_gpa[logic [35:0]];  // by host root
     bit          noise;                      // random ignored bits in new entries
@@ -343,14 +344,17 @@ package vtu_ref_pkg;
       logic [63:0] entry;
       logic [44:0] address;
       int host_level;
+      int host_reads;
       result = '0;
       reads.delete();
       table_gpas.delete();
       table_hpas.delete();
+      table_reads.delete();
       table_gpa = ctx.groot;
       for (int level = 3; level >= 0; level--) begin
 
         // guest table page to host page
+        host_reads = reads.size();
         if (override_valid && table_gpa == override_gpa) begin
           table_hpa = override_hpa;
         end else begin
@@ -366,6 +370,7 @@ package vtu_ref_pkg;
         end
         table_gpas.push_back(table_gpa);
         table_hpas.push_back(table_hpa);
+        table_reads.push_back(reads.size() - host_reads);
 
         // guest entry
         address = entry_address(table_hpa, vpn, level);
