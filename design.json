@@ -42,6 +42,7 @@
       "+test=registers",
       "+test=resets",
       "+test=replacement",
+      "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
