@@ -3010,14 +3010,17 @@ module pigfish_vtu_tb;
   function automatic int expected_walk_reads(context_t ctx, logic [35:0] vpn);
     int count;
     int set;
+    way_set_t way;
     void'(mem.compute_walk(ctx, vpn));
     count = mem.reads.size();
     foreach (mem.table_gpas[i]) begin
       set = int'(mem.table_gpas[i][5:0]);
       if (!cache_sets.exists(set))
         cache_sets[set] = empty_set();
-      if (access_set(cache_sets[set], 69'({ctx.vmid, mem.table_gpas[i]})))
+      way = cache_sets[set];
+      if (access_set(way, 69'({ctx.vmid, mem.table_gpas[i]})))
         count -= mem.table_reads[i];
+      cache_sets[set] = way;
     end
     return count;
   endfunction
@@ -3034,6 +3037,7 @@ module pigfish_vtu_tb;
 
   task automatic test_replacement();
     int table_set;
+    way_set_t tlb_set;
     logic [35:0] pages[$];
     logic [35:0] vpn;
     logic [68:0] key;
@@ -3068,7 +3072,9 @@ module pigfish_vtu_tb;
             if (tlb_sets[bank].valid[w] && tlb_sets[bank].key[w] == key)
               tlb_sets[bank].valid[w] = 0;
         end
-        predicted = access_set(tlb_sets[bank], key);
+        tlb_set = tlb_sets[bank];
+        predicted = access_set(tlb_set, key);
+        tlb_sets[bank] = tlb_set;
         quiet_lookup(pages[pick], hit);
         misses += !hit;
         if (hit != predicted)
