@@ -399,7 +399,8 @@ module vtu_walker
   logic pwc_fill_write_enable;
 
   // A cache fill still in its register belongs to a walk, so it counts as a
-  // busy slot for walk_idle.
+  // busy slot. Each enable is tested until its fill is written, and one that
+  // falls ends the fill step without a write, so a slot never waits on it.
   assign any_slot_busy         = |slot_busy || pwc_fill_pending_q;
   assign tlb_fill_write_enable = fill_pending_q && fill_write_q;
   assign pwc_fill_write_enable = pwc_fill_pending_q;
