@@ -414,8 +414,10 @@ module vtu_splitter
                      && outq_count + 4'(group_mrg) <= 4'd1 && park_ok;
 
     // inv_ready is high for single cycles, so a second invalidation cannot
-    // transfer before inv_active of the first is seen.
-    inv_ready_next = running && inv_valid_q && !inv_ready && !inv_active && !req_ready && !req_ready_next;
+    // transfer before inv_active of the first is seen. A fill gap that has
+    // begun ends first, so no fill is written once inv_ready is high.
+    inv_ready_next = running && inv_valid_q && !inv_ready && !inv_active && !req_ready && !req_ready_next
+                     && !fill_pending && g_cmd != CMD_FILL_READ;
 
     ctx_ready_next = running && ctx_valid_q && !req_ready && !req_ready_next && !dec_valid_q
                      && !group_active && park_valid == 2'b00 && pvt_empty && walk_idle && !inv_active;
