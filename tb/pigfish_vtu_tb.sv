@@ -3035,6 +3035,120 @@ module pigfish_vtu_tb;
     hit = l2_log.size() == 0;
   endtask
 
+  // Every TLB set at once: six families of 512 contiguous pages, one family a step.
+  // A page missed when the host leaf of its guest-physical page was read.
+  task automatic all_tlb_sets();
+    localparam logic [35:0] FAMILIES = 36'h6_0000_0000;
+    logic [44:0] leaf[6][512];
+    bit read[logic [44:0]];
+    way_set_t model;
+    bit predicted;
+    bit missed;
+    int family;
+    int wrong;
+
+    set_context(ctx1);
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < 512; j++) begin
+        logic [35:0] vpn;
+        vpn = FAMILIES + (36'(k) << 9) + 36'(j);
+        map_page(ctx1, vpn, 1, 1, 1, 1, 1);
+        leaf[k][j] = mem.host_leaf_address(ctx1.hroot, mem.read_word(mem.guest_entry_address(ctx1, vpn, 0)) >> 12);
+      end
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    model = empty_set();
+    wrong = 0;
+    for (int step = 0; step < 24; step++) begin
+      family = (step < 4) ? step : $urandom_range(0, 5);
+      predicted = access_set(model, 69'(family));
+      start_l2_log();
+      for (int chunk = 0; chunk < 8; chunk++)
+        void'(send(make_op({FAMILIES + (36'(family) << 9) + 36'(chunk * 64), 12'h0}, 4096, 64, 3)));
+      wait_idle();
+      l2_logging = 0;
+      read.delete();
+      foreach (l2_log[i])
+        read[l2_log[i]] = 1;
+      for (int j = 0; j < 512; j++) begin
+        missed = read.exists(leaf[family][j]);
+        if (missed == predicted && wrong < 8) begin
+          wrong++;
+          fail($sformatf("replacement: bank %0d set %0d, step %0d, family %0d %s, expected a %s", j % 4, j / 4, step,
+                         family, missed ? "missed" : "hit", predicted ? "hit" : "miss"));
+        end
+      end
+    end
+  endtask
+
+  // Every walk cache set: six level-0 tables in each set, one table a set each step.
+  // A table missed the cache when the host leaf of its guest-physical page was read.
+  // Walks start 60 cycles apart at a fixed L2 latency, because the walker holds one
+  // cache fill at a time and drops a second that ends while it waits.
+  task automatic all_cache_sets();
+    localparam logic [35:0] PAGES = 36'h6_4000_0000;
+    logic [35:0] upper_page;
+    logic [35:0] table_gpa;
+    logic [35:0] vpn;
+    logic [44:0] leaf[64][6];
+    bit skip[64];
+    bit read[logic [44:0]];
+    way_set_t model;
+    bit predicted;
+    bit missed;
+    int table_index;
+    int wrong;
+
+    set_context(ctx1);
+    upper_page = PAGES + (36'd511 << 9);
+    map_page(ctx1, upper_page, 1, 1, 1, 1, 1);
+    void'(mem.compute_walk(ctx1, upper_page));
+    foreach (skip[set])
+      skip[set] = 0;
+    foreach (mem.table_gpas[i])
+      skip[int'(mem.table_gpas[i][5:0])] = 1;
+    for (int set = 0; set < 64; set++)
+      for (int k = 0; k < 6; k++) begin
+        vpn = PAGES + (36'(k * 64 + set) << 9);
+        table_gpa = 36'h7_C000_0000 + 36'(k * 64 + set);
+        mem.host_map(ctx1.hroot, table_gpa, mem.alloc_host_page(), 0, 1, 1, 4'h0);
+        mem.write_word(mem.guest_entry_address(ctx1, vpn, 1), mem.make_entry(table_gpa, 1, 0, 0, 0, 0, 0, 4'h0, 0));
+        map_page(ctx1, vpn, 1, 1, 1, 1, 1);
+        leaf[set][k] = mem.host_leaf_address(ctx1.hroot, table_gpa);
+      end
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    l2_latency_min = 4;
+    l2_latency_max = 4;
+    model = empty_set();
+    wrong = 0;
+    for (int step = 0; step < 18; step++) begin
+      table_index = (step < 4) ? step : $urandom_range(0, 5);
+      predicted = access_set(model, 69'(table_index));
+      invalidate(3'd2, ctx1.vmid, ctx1.asid, 36'h0);
+      wait_idle();
+      start_l2_log();
+      for (int set = 0; set < 64; set++)
+        if (!skip[set]) begin
+          void'(send(page_op(PAGES + (36'(table_index * 64 + set) << 9))));
+          cycles(60);
+        end
+      wait_idle();
+      l2_logging = 0;
+      read.delete();
+      foreach (l2_log[i])
+        read[l2_log[i]] = 1;
+      for (int set = 0; set < 64; set++) begin
+        missed = read.exists(leaf[set][table_index]);
+        if (!skip[set] && missed == predicted && wrong < 8) begin
+          wrong++;
+          fail($sformatf("walk cache replacement: set %0d, step %0d, table %0d %s, expected a %s", set, step,
+                         table_index, missed ? "missed" : "hit", predicted ? "hit" : "miss"));
+        end
+      end
+    end
+  endtask
+
   task automatic test_replacement();
     int table_set;
     way_set_t tlb_set;
@@ -3161,22 +3275,31 @@ module pigfish_vtu_tb;
       void'(send(page_op(REGION_A + 36'(p * 5), 0, 0)));
     wait_idle();
 
-    // Many ops at once, each with page 32 its only miss, so that every table entry has one
+    // Sixteen ops held at once by slow walks, fifteen with page 32 as their only miss,
+    // so that the missed-page mask of every table entry is used
     set_context(ctx1);
-    void'(send(make_op({REGION_E, 12'h0}, 4096, 64, 3)));
-    for (int base = 64; base < 512; base += 64)
+    for (int base = 0; base < 512; base += 64)
       void'(send(make_op({REGION_E + 36'(base), 12'h0}, 4096, 64, 3)));
     wait_idle();
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 14; i++)
+    l2_latency_min = 150;
+    l2_latency_max = 200;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 15; i++)
         invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(33 * i + 32));
       wait_idle();
-      for (int i = 0; i < round * 2; i++)
-        void'(send(page_op(REGION_B + 36'(600 + round * 8 + i))));
-      for (int i = 0; i < 14; i++)
-        void'(send(make_op({REGION_E + 36'(33 * i), 12'h0}, 4096, 64, 3)));
+      if (round == 0)
+        void'(send(page_op(REGION_B + 36'd600)));
+      for (int i = 0; i < 15; i++)
+        void'(send(make_op({REGION_E + 36'(33 * i), 12'h0}, 4096, 33, 3)));
+      if (round == 1)
+        void'(send(page_op(REGION_B + 36'd601)));
       wait_idle(20000);
     end
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+
+    all_tlb_sets();
+    all_cache_sets();
 
     // Walk cache sets filled past their ways, then walked again from it
     set_context(ctx1);
@@ -3364,6 +3487,44 @@ module pigfish_vtu_tb;
       if (delay > 64)
         fail($sformatf("S3: page %h (kind %0d) translated %0d cycles after its last L2 response under a hit stream",
                        REGION_A + 36'(index), kinds[n], delay));
+    end
+
+    // 64-page ops whose only miss is one high page
+    for (int n = 0; n < 6; n++) begin
+      int missed;
+      missed = (n < 3) ? 32 : 33 + 10 * (n - 3);
+      invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(64 + missed));
+      serial = -1;
+      for (int t = 0; t < 300; t++) begin
+        @(posedge clk);
+        while (dispatch_queue.size() < 2)
+          void'(send(page_op(REGION_E + 36'($urandom_range(128, 255)))));
+        if (t == 20)
+          serial = send(make_op({REGION_E + 36'd64, 12'h0}, 4096, 64, 3), 1);
+      end
+      wait_serial(serial);
+      wait_idle();
+      delay = int'(done_serial[serial] - l2_last_response);
+      if (delay > worst)
+        worst = delay;
+      if (delay > 64)
+        fail($sformatf("S3: a 64-page op missing only page %0d finished %0d cycles after its last L2 response",
+                       missed, delay));
+    end
+
+    // The same ops ahead of a context change and an invalidation, with a slow L2
+    l2_latency_min = 60;
+    l2_latency_max = 120;
+    for (int n = 0; n < 4; n++) begin
+      invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(96));
+      serial = send(make_op({REGION_E + 36'd64, 12'h0}, 4096, 64, 3), 1);
+      cycles(12);
+      if (n % 2 == 0)
+        set_context(ctx1);
+      else
+        invalidate(3'd2, ctx3.vmid, ctx3.asid, 36'h0);
+      wait_serial(serial);
+      wait_idle();
     end
     l2_latency_min = 2;
     l2_latency_max = 12;
@@ -3607,7 +3768,7 @@ module pigfish_vtu_tb;
     case (test_name)
       "workload", "pages": watchdog_us = 40.0;
       "walks", "stalls", "context": watchdog_us = 200.0;
-      "invalidate", "resets", "registers": watchdog_us = 400.0;
+      "invalidate", "resets", "registers", "replacement": watchdog_us = 400.0;
       default: watchdog_us = 200.0;
     endcase
     build_world();
