@@ -14,7 +14,7 @@ BUILD ?= build
 
 SIGNOFF_CONFIG := signoff/pigfish_vtu.toml
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help test function signoff
 help:
