@@ -6,16 +6,16 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose straps are the
-# block's supply pins. M6 and M8 both run across, so sparse M7 straps under the
-# M9 straps join them.
+# block's supply pins. M6 and M8 both run across, so upright M7 straps under
+# every M9 pair join them.
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,10 +25,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The SRAMs' supply pins are M4 bars across the whole macro; the core's M5
-# straps run over them and drop onto them.
+# The SRAMs' supply pins are M4 bars across the whole macro, too thin to carry
+# its current sideways. A VDD and a VSS M5 strap every 2.7 um drop onto every
+# bar and rise to the core's M6 straps.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
