@@ -2436,6 +2436,138 @@ module pigfish_vtu_tb;
              stepping_b ? "B" : "A");
   endtask
 
+  // Cases that follow from the protocol model
+
+  task automatic walk_reads_of(logic [44:0] address, output int count);
+    count = 0;
+    foreach (l2_log[i])
+      if (l2_log[i] == address)
+        count++;
+  endtask
+
+  task automatic protocol_cases();
+    logic [35:0] base;
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] fresh;
+    logic [35:0] others[3];
+    logic [44:0] leaf;
+    xlat_t old_first;
+    xlat_t old_second;
+    longint serial;
+    bit hit;
+    int reads;
+
+    set_context(ctx1);
+    base = INV_BASE + 36'h40_0000;
+
+    // Two walks in flight at the transfer, one ending in the sweep and one after it
+    first = base + 36'd1;
+    second = base + 36'd2;
+    fresh = base + 36'd3;
+    map_page(ctx1, first, 1, 1, 1, 1, 1);
+    map_page(ctx1, second, 1, 1, 1, 1, 1);
+    map_page(ctx1, fresh, 1, 1, 1, 1, 1);
+    old_first = current_xlat(ctx1, first);
+    old_second = current_xlat(ctx1, second);
+    // 8 reads of 40 cycles: the first walk ends in the sweep, the second after it
+    l2_latency_min = 40;
+    l2_latency_max = 40;
+    void'(send(page_op(first, 0, 0)));
+    cycles(150);
+    void'(send(page_op(second, 0, 0)));
+    cycles(20);
+    remap_page(ctx1, first);
+    remap_page(ctx1, second);
+    tables_changed();
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    for (int i = 0; i < 2; i++) begin
+      serial = send(page_op(i == 0 ? first : second, 0, 0), 1);
+      wait_idle();
+      if (stepping_b && finished[serial].got[0] !== current_xlat(ctx1, i == 0 ? first : second))
+        fail("inv_during_walk_b: a walk in flight at the transfer filled the TLB in the B stepping");
+      if (!stepping_b && finished[serial].got[0] !== (i == 0 ? old_first : old_second) &&
+          finished[serial].got[0] !== current_xlat(ctx1, i == 0 ? first : second))
+        fail("inv_during_walk: neither the old nor the new translation");
+    end
+    // the flag has cleared: a new walk fills again
+    quiet_lookup(fresh, hit);
+    quiet_lookup(fresh, hit);
+    if (!hit)
+      fail("inv_during_walk_b: fills stay blocked after every slot is free");
+
+    // A walk that ends while the invalidation is in its window
+    first = base + 36'd5;
+    map_page(ctx1, first, 1, 1, 1, 1, 1);
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    void'(send(page_op(first, 0, 0)));
+    cycles(60);
+    invalidate(3'd3, ctx1.vmid, 16'h0, base + 36'h100);
+    wait_idle();
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    quiet_lookup(first, hit);
+    if (!stepping_b && !hit)
+      fail("inv_fill_held: A stepping, the fill held through the sweep was not written after it");
+    if (stepping_b && hit)
+      fail("inv_fill_held: B stepping, the fill held through the sweep was written");
+
+    // A miss after the sweep starts its own walk instead of joining the old one
+    first = base + 36'd7;
+    map_page(ctx1, first, 1, 1, 1, 1, 1);
+    leaf = mem.guest_entry_address(ctx1, first, 0);
+    l2_latency_min = 40;
+    l2_latency_max = 40;
+    start_l2_log();
+    void'(send(page_op(first, 0, 0)));
+    cycles(30);
+    remap_page(ctx1, first);
+    tables_changed();
+    invalidate(3'd3, ctx1.vmid, 16'h0, first);
+    serial = send(page_op(first, 0, 0), 1);
+    wait_idle();
+    l2_logging = 0;
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    walk_reads_of(leaf, reads);
+    if (reads < 2)
+      fail($sformatf("join_after_inv: the guest leaf was read %0d times for two walks", reads));
+    if (finished[serial].got[0] !== current_xlat(ctx1, first))
+      fail("join_after_inv: the op after the invalidation got a translation from before it");
+
+    // Two walks of one page around its fill; the TLB then holds it once
+    for (int offset = 0; offset < 12; offset++) begin
+      first = base + 36'h200 + (36'(offset) << 9);
+      map_page(ctx1, first, 1, 1, 1, 1, 1);
+      foreach (others[i]) begin
+        others[i] = first + (36'(i + 1) << 12);
+        map_page(ctx1, others[i], 1, 1, 1, 1, 1);
+      end
+      l2_latency_min = 3;
+      l2_latency_max = 3;
+      void'(send(page_op(first, 0, 0)));
+      cycles(20 + offset * 2);
+      void'(send(page_op(first, 1, 0)));
+      wait_idle();
+      foreach (others[i])
+        quiet_lookup(others[i], hit);
+      quiet_lookup(first, hit);
+      foreach (others[i]) begin
+        bit other_hit;
+        quiet_lookup(others[i], other_hit);
+        hit &= other_hit;
+      end
+      if (!hit)
+        fail($sformatf("two_walks_one_page: a page walked twice took two ways (second op %0d cycles later)", 20 + offset * 2));
+    end
+    l2_latency_min = 2;
+    l2_latency_max = 20;
+  endtask
+
   task automatic test_invalidate();
     int round;
     int targets[$];
@@ -2463,6 +2595,7 @@ module pigfish_vtu_tb;
     end
 
     erratum_case();
+    protocol_cases();
 
     // Invalidations right behind hit ops, back to back and with traffic
     set_context(ctx1);
