@@ -289,7 +289,6 @@ module pigfish_vtu_tb;
   bit  auto_traffic = 0;
   int  traffic_profile = 0;
   bit  xlat_plan[$];
-  bit  bound_strict = 1;
 
   // L2 model
   typedef struct {
@@ -536,7 +535,7 @@ module pigfish_vtu_tb;
     hit_ops_checked++;
     if (latency - stalls > worst_hit_latency)
       worst_hit_latency = latency - stalls;
-    if (bound_strict && latency > 6 + stalls)
+    if (latency > 6 + stalls)
       fail($sformatf("tag %02h: first translation %0d cycles after acceptance with %0d stall cycles, bound %0d (%s)",
                      tag, latency, stalls, 6 + stalls, rec.malformed ? "malformed op" : "page 0 hits"));
   endfunction
@@ -971,7 +970,7 @@ module pigfish_vtu_tb;
         inv_sweep_end = cycle;
         if (cycle - inv_transfer_cycle > inv_sweep_worst)
           inv_sweep_worst = int'(cycle - inv_transfer_cycle);
-      end else if (cycle - inv_transfer_cycle > 330 && sweep_unblocked && bound_strict) begin
+      end else if (cycle - inv_transfer_cycle > 330 && sweep_unblocked) begin
         fail("req_ready still low 330 cycles after an invalidation transfer");
         inv_sweep_open = 0;
       end
@@ -2972,7 +2971,6 @@ module pigfish_vtu_tb;
     // rst_n alone in mid-traffic, with reads outstanding and fills pending
     write_ctrl(CTRL_COUNT_EN);
     for (int i = 0; i < 6; i++) begin
-      traffic_burst(0);
       auto_traffic = 1;
       cycles($urandom_range(100, 900));
       snapshot(earlier);
