@@ -328,7 +328,7 @@ The counters are 32 bits wide, run in the core domain while ``COUNT_EN`` is 1 in
 Resets
 ------
 
-``rst_n`` resets the core domain, together with the unit's partners on ``clk`` (vector dispatch, the load-store queue and the L2 port), so no response to a read from before the reset arrives after it. It takes effect two ``clk`` edges after the pin falls, when its synchronizer asserts, and all work in flight is then dropped without translations or credits. ``rst_n`` must be low for at least 8 ``clk`` cycles. While it is in effect, ``req_ready``, ``ctx_ready``, ``inv_ready``, ``xlat_valid``, ``disp_credit_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` are 0.
+``rst_n`` resets the core domain, together with the unit's partners on ``clk`` (vector dispatch, the load-store queue and the L2 port), so no response to a read from before the reset arrives after it. It takes effect two ``clk`` edges after the pin falls, when its synchronizer asserts, and all work in flight is then dropped without translations or credits. ``rst_n`` must be low for at least 8 ``clk`` cycles. Because these outputs come from registers, ``req_ready``, ``ctx_ready``, ``inv_ready``, ``xlat_valid``, ``disp_credit_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` fall at the first edge after the synchronizer asserts (the third edge after the pin falls) and stay 0 while the reset is in effect. A transfer in the cycles before that edge belongs to the work that the reset drops, and the partners reset by the same pin drop it too.
 
 After ``rst_n`` rises, the unit first clears every TLB and partial-walk cache entry, which takes about 130 cycles, and waits until the core shadow of ``CTRL`` has been loaded from the ``pclk`` domain. It then returns 16 credits and raises ``req_ready``, ``ctx_ready`` is allowed to rise, and ``inv_ready`` follows its rules. All of this ends within 400 ``clk`` cycles of ``rst_n`` rising, provided ``pclk`` runs and ``presetn`` is high. ``l2_rsp_ready`` rises two cycles after the reset ends.
 
@@ -341,8 +341,8 @@ Performance
 
 These hold while ``xlat_ready`` is high and no reset, invalidation or context change is pending.
 
-* An op is accepted in any cycle in which a pending-vector table entry is free and earlier ops leave room, and an op touching ``P`` pages, all of them hits, takes ``ceil(P / LANES)`` cycles of lookup. A sustained stream of ops whose pages all hit reaches ``LANES`` pages a cycle when every op touches a multiple of ``LANES`` pages and its strides cause no bank conflicts (a stride below 4096 never does).
-* The first translation of an op whose page 0 hits, or of a malformed op, is on the port 5 cycles after its acceptance, and never later than 6. Each cycle in which ``xlat_valid`` is high and ``xlat_ready`` low, after its acceptance, may add one cycle to that bound.
+* An op is accepted in any cycle in which a pending-vector table entry is free and earlier ops leave room. ``req_ready`` is low while more than one beat waits for the port, so a stalled port holds off new ops instead of queueing them, and an op touching ``P`` pages, all of them hits, takes ``ceil(P / LANES)`` cycles of lookup. A sustained stream of ops whose pages all hit reaches ``LANES`` pages a cycle when every op touches a multiple of ``LANES`` pages and its strides cause no bank conflicts (a stride below 4096 never does).
+* The first translation of an op whose page 0 hits, or of a malformed op, is on the port 5 cycles after its acceptance, and never later than 6. Each cycle in which ``xlat_valid`` is high and ``xlat_ready`` low, from its acceptance cycle on, may add one cycle to that bound.
 * ``disp_credit_valid`` is high in the cycle after the beat that carries an op's last translation is accepted.
 * Translations of missed pages are delivered when their walks end, behind first beats of newly accepted ops, and the unit opens gaps in acceptance so that none waits for ever.
 
