@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
@@ -34,6 +34,27 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# NOTCH EDGE ROWS
+# The translation pins on M5 keep the straps off the two rails below the
+# notch's lower edge, and those rails get no vias. The two rows that draw from
+# them are kept free of cells, between the taps and end caps already placed.
+set edge_bottom [expr {round(($notch_y - 2 * $row_height) * $dbu)}]
+set edge_top [expr {round($notch_y * $dbu)}]
+set fixed {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $edge_bottom || [$box yMax] > $edge_top || [$box xMax] <= $notch_left} continue
+    lappend fixed [list [$box xMin] [$box xMax]]
+}
+set left $notch_left
+foreach cell [lsort -integer -index 0 $fixed] {
+    lassign $cell cell_left cell_right
+    if {$cell_left > $left} {
+        create_blockage -region [lmap value [list $left $edge_bottom $cell_left $edge_top] {expr {$value / double($dbu)}}]
+    }
+    set left [expr {max($left, $cell_right)}]
+}
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
