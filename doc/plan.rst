@@ -186,7 +186,58 @@ The outline is an L in a bounding box of 264.384 by 190.08 um (1.39:1), with the
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins, and an M8 and M9 mesh carrying the block's supply pins. Signals use M1 to M7. M6 and M8 both run across the block, so they meet only where an upright M7 strap crosses both. Sparse M7 straps therefore lie under the M9 straps and join M6 to M8: a VDD and a VSS strap of 0.288 um every 21.6 um, which take about 3% of the M7 tracks. The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for each ``64x256`` macro, fed from the block's supply pins as chip integration feeds them. The macros alone draw 106 mW, 168 mA at 0.63 V.
+The grid is a mesh from the M1 and M2 rails up to M8 and M9, and the M8 and M9 straps are the block's supply pins. Signals use M1 to M7, so M8 and M9 carry nothing else.
+
+.. list-table:: Straps, each a VDD and a VSS strap per pitch
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - area
+   * - M1, M2
+     - across
+     - 0.018
+     - every row
+     - rows
+   * - M5
+     - up
+     - 0.12
+     - 10.8
+     - core
+   * - M5
+     - up
+     - 0.12
+     - 2.7
+     - over each SRAM
+   * - M6
+     - across
+     - 0.288
+     - 10.8
+     - core
+   * - M7
+     - up
+     - 0.544
+     - 10.8
+     - core
+   * - M8
+     - across
+     - 1.6
+     - 10.8
+     - core
+   * - M9
+     - up
+     - 1.6
+     - 10.8
+     - core, supply pins
+
+The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for each ``64x256`` macro, fed from the block's supply pins as chip integration feeds them. At the 0.7 V of sign-off's typical corner that is 21 mV. Sign-off puts the block at 192 mW, of which the SRAMs take 168 mW, so the drop is set by the path from M9 down to the macros' M4 bars and not by the rails.
+
+* Every M9 strap is a pin, so the M9 pitch sets how finely chip integration feeds the block. At 10.8 um each net has 24 or 25 pins spread over the whole L, and every 16.72 um macro lies under at least one M9 strap of each net.
+* M6 and M8 both run across, so M6 reaches M8 only through M7. With M7 straps of each net every 10.8 um, no point of an M6 strap is more than 5.4 um from one. They take about 12% of the M7 tracks.
+* The SRAMs' supply pins are M4 bars 0.096 um wide across the macro, which carry little current sideways. The macro grid's M5 straps every 2.7 um give each bar 6 vias per net on a ``128x64`` and 12 on a ``64x256``, and no bar carries current more than 1.35 um. With their wide-metal spacing they take about a fifth of the M5 tracks over the SRAMs.
+* The translation pins on M5 lie along the notch's lower edge and keep the straps off the two rails below it, which therefore have no vias between x 144.3 and 264.4 um. The two rows that use these rails hold only their taps and end caps, under placement blockages (runs record 009).
 
 Timing budgets
 --------------
