@@ -96,3 +96,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,898
      - 61.7%
+   * - `009 <009_ir_grid.rst>`_
+     - e3868d5
+     - GDS
+     - +62.4 (+73.1)
+     - 0
+     - +7.8 (+7.6)
+     - 2
+     - 0
+     - 9,936
+     - 61.8%
