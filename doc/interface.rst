@@ -193,7 +193,7 @@ A nested walk for a guest page ``v`` runs as follows, where the host translation
 3. Read the guest entry at that host page, indexed by the bits of ``v`` for this level. On a guest leaf, go to step 4. Otherwise take its page number as the guest table page of the next level and repeat step 2.
 4. Translate the guest page that the leaf maps (splintered) to a host page through the host tables. This host leaf is the final host leaf.
 
-A walk makes at most 24 reads. Host translations of guest table pages may be taken from the partial-walk cache, which skips their reads but changes no result. A read answered with ``l2_rsp_err`` ends the walk with fault 3. The first fault met in this order is the one reported.
+A walk makes at most 24 reads. Host translations of guest table pages may be taken from the partial-walk cache, which skips their reads but changes no result. A cache fill that finishes while another is still waiting to be written is dropped, which changes only which table pages are cached. A read answered with ``l2_rsp_err`` ends the walk with fault 3. The first fault met in this order is the one reported.
 
 Result of a successful walk:
 
@@ -210,7 +210,7 @@ The permission check of each translation, in this order, gives the first fault t
 
 A permission fault does not stop the walk's result from being kept in the TLB, and another op with other rights can then use it. A walk fault (fault 1, 2 or 3 found by the walk) is never kept.
 
-The TLB keeps, for each translated 4 KiB guest page, the walk's result under the current VMID and, unless the guest leaf was global, the current ASID. A later op of the same context that touches the page may be answered from the TLB without reads. The TLB is not coherent with the tables: after a table change, software must invalidate (see below) before it relies on the change.
+The TLB keeps, for each translated 4 KiB guest page, the walk's result under the current VMID and, unless the guest leaf was global, the current ASID. A later op of the same context that touches the page may be answered from the TLB without reads. The TLB is not coherent with the tables: after a table change, software must invalidate (see below) before it relies on the change. The partial-walk cache is tagged by VMID and the TLB by VMID and ASID, so software must give each host table (``hroot``) its own VMID, and each guest table (``groot``) of a VMID its own ASID.
 
 Replacement
 ~~~~~~~~~~~
