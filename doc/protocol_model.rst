@@ -1,60 +1,95 @@
 Pigfish-VTU protocol model
 ==========================
 
-The miss, fill and invalidation protocol of the pending-vector table and the walk sequencer is model-checked with Murphi (rumur) at the smallest sizes at which requests collide. The message-level model is ``model/vtu_msg.m``. ``make model`` builds and runs every configuration under ``build/model/`` and is not part of CI. It needs rumur (``apt-get install -y rumur``) and stops with a message when rumur is missing. The verifier C is compiled with ``-O2 -mcx16`` and runs with 4 threads.
+The miss, fill and invalidation protocol of the pending-vector table and the walk sequencer is model-checked with Murphi (rumur) at the smallest sizes at which requests collide. Two models cover it:
+
+* ``model/vtu_msg.m`` is the message-level model. Each rule is one message or one atomic step of a unit, and a message that arrives in a state that does not expect it fails an assertion.
+* ``model/vtu_pipe.m`` is the cycle-level model of the hit pipeline around the protocol. One rule is one clock cycle, with the request, ``xlat_ready`` and the L2 response as its inputs, and it holds the PVT entries, the walk slots, the DEC, GEN, CMP and MRG registers, the two parked contexts, the output queue and the port register.
+
+``make model`` builds every run under ``build/model/`` from a copy of a model with some of its constants set, and prints one line a run with its state count, time and verdict. It is not part of CI. It needs rumur (``apt-get install -y rumur``) and stops with a message when rumur is missing. The verifier C is compiled with ``-O2 -mcx16`` and runs with 4 threads. The A run of the message model must stop on the erratum, so the target fails if it passes.
 
 Message model
 -------------
 
-Each rule is one message or one atomic step of a unit. An L2 response, a fill or a beat that arrives in a state that does not expect it fails an assertion.
-
 .. list-table:: Contents and sizes
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 74
 
    * - part
      - model
-   * - pending-vector table
+   * - PVT
      - 2 entries, each with a state per page (absent, in lookup, marked, waiting, sent) and one wait record per slot naming the page
    * - ops
-     - one or two pages out of 2. The first group may be cut after its lead page (a bank conflict), and the rest is looked up later as a parked group
+     - one or two pages out of 2. The first group may be cut after its lead page by a bank conflict, and the other page is then looked up as a parked group
    * - walk slots
-     - 2, each with its page, context, open-for-joining bit, version, fault and the two fill steps still to end
+     - 2, each with its page, open-for-joining bit, step, version, fault and the two fill steps still to end
    * - walk
-     - one cache lookup, a host read on a miss, then the guest read. One read is outstanding per slot, and the L2 answers in any order after any delay
+     - one cache lookup, a host read on a miss, then the guest read, which may fault. One read is outstanding per slot, and the L2 answers in any order after any delay
    * - TLB
-     - one set of 2 ways. A fill reuses the way holding its page, else any way, which covers every pseudo-LRU history
+     - one set of 2 ways. A fill reuses the way that holds its page, else any way, which covers every pseudo-LRU history
    * - partial-walk cache
-     - one entry, swept with the TLB (kind all)
+     - one entry, the guest table page that both pages share
    * - table versions
-     - 0 and 1. The host tables change once, an invalidation presented after the change covers it, and a translation carries the version of the first table read of its walk, or of the cache entry it used
+     - 0 and 1. The host tables change once, and an invalidation presented after the change covers it. A translation carries the version of its host read or of the cache entry it used
    * - invalidation
-     - pending (``req_ready`` low), window from the transfer to the end of the sweep, sweep as one step once every op accepted before it has looked up its first group
-   * - context change
-     - two contexts (a scalarset). The transfer waits until no op, walk or sweep is left
+     - kind all. It is pending (``req_ready`` low), then in its window from the transfer to the end of the sweep. The sweep is one step, taken once every op accepted before the transfer has looked up its first group
    * - reset
-     - one ``rst_n`` at any point, which drops ops, slots, L2 reads and credits, then the clearing sweep and the return of all credits
+     - the power-on clearing sweep and the return of both credits
 
-The stepping and two switches are constants at the top of the file (``STEPPING_B``, ``CHECK_STALE``, ``WITH_RESET``, ``WITH_CONTEXT``), and ``model/model.mk`` makes each run from a copy with its constants edited.
+Entries, slots, pages and ways are scalarsets, so the checker folds states that differ only by their numbering. A beat is accepted in the step that builds it, because the order of the output queue belongs to the pipeline model.
 
-Properties
-~~~~~~~~~~
+The model checks these properties:
 
-* Ownership: an entry waits on a slot only while that slot is busy and walks that page, a waiting page has exactly one wait, no two open slots walk the same page, no slot is joinable in an invalidation window, a read is outstanding only while its slot walks, and the TLB never holds a page twice (also asserted at every lookup).
-* Data: every translation has the context of its op, and no op accepted after a covering invalidation (or after a reset) gets a translation of version 0 once the tables have changed. Fills must be tagged with the context they were walked in.
-* Order: a page gets exactly one translation, an entry frees with its last one, and dispatch credits plus busy entries always equal 2. The B flag is never set with every slot free.
-* Deadlock: from every state after the reset a state is reachable with no op, walk, invalidation or context change left (a rumur ``liveness``, checked as reachability). States before the reset drain through it trivially, and the states after it repeat every behaviour from a cleared unit, so the check is made there.
+* Ownership: an entry waits on a slot only while that slot walks the page it waits for, a waiting page has exactly one wait, no two open slots walk one page, no slot is open in an invalidation window, a read is outstanding only while its slot walks, and the TLB never holds a page twice (also asserted at every lookup).
+* Data: no op accepted after a covering invalidation gets a translation of version 0. An L2 response for a slot with no read outstanding, or for another read than the one the slot waits for, is an error.
+* Order: every page gets exactly one translation, an entry frees with its last one, dispatch credits and busy entries always add up to 2, and the B flag is never set with every slot free.
+* Deadlock: from every state, a state is reachable with no op, walk or invalidation left (a rumur ``liveness``, which is reachability and not fairness).
 
-Covers confirm that two entries wait on one walk, two walks of one page run at once, a fill is held in an invalidation window, an op accepted after an invalidation waits on a walk, and a context change waits on a walk.
+Covers confirm that two entries wait on one walk, two walks of one page run at once, a fill is held in an invalidation window, and an op accepted after an invalidation waits on a walk.
+
+Pipeline model
+--------------
+
+.. list-table:: Contents and sizes
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - model
+   * - PVT and walks
+     - 2 entries and 2 slots (3 entries and 1 slot in the parked-context run). A walk is one L2 read
+   * - ops
+     - one or two groups of one page each, out of 2 pages
+   * - TLB
+     - one set per page with a context tag, read in CMP and written by a fill write passing CMP
+   * - output
+     - a 4-deep queue and the port register. ``xlat_last`` is set when a beat is loaded into the port register and no other page of its op is left
+   * - invalidation
+     - ``inv_valid`` is registered. The window opens at the transfer, and the sweep is one GEN slot per set (2)
+   * - context change
+     - ``ctx_valid`` is registered, and the context register flips at the transfer
+   * - reset
+     - one ``rst_n`` at any point, which drops the work in flight, the L2 reads and the dispatch credits together, then a 2-cycle clearing sweep and the return of all credits
+
+The model follows the rules of *Pigfish-VTU plan* (section Acceptance and GEN order), listed here as the model applies them:
+
+* GEN slot order: the first group of the op in DEC, fill read and fill write, an idle slot asked for by the output queue, sweep slots, then parked groups, oldest first.
+* A parked group waits while ``req_ready`` is low and the queue holds more than one beat, and also while the queue lacks room for every group in CMP and MRG, for the op accepted in this cycle and for itself.
+* Port order: the queue head, then the beat leaving MRG when the queue is empty, then a fill-return beat. A fill-return beat that loses the port asks for an idle GEN slot (after 1 cycle in the model, 8 in the RTL).
+* A finished walk requests its fill. ``req_ready`` drops for two cycles, and the fill read and write take the next two GEN slots. One fill is in progress at a time.
+* ``req_ready`` for the next cycle needs a free entry, the queue and MRG to hold one beat at most, no fill or hole pending, no invalidation pending or in its window, no context change pending, and the acceptance rule. That rule simulates the next three GEN slots (the op in DEC, an op accepted in this cycle taken to have groups left, and the new op) and admits the new op only if one other op at most still holds a parked context after its first group leaves GEN.
+* ``inv_ready`` and ``ctx_ready`` rise only when ``req_ready`` is low in the present and the next cycle. ``inv_ready`` also waits for a fill in progress to end, and ``ctx_ready`` for no op, walk or group in flight.
+
+The model checks the first group of every op in GEN at acceptance+2 (no fill slot may hold it there), no parked-context or output-queue overflow, parked groups leaving in order, every page translated exactly once, ``xlat_last`` on exactly the beat that completes its op, every translation in the context of its op, no fill written in an invalidation window, no ready raised during the clearing sweep, an L2 response only for a read outstanding, credits (held, in the credit register and busy) always equal to the entry count, and the B flag clear when no slot is busy. A ``liveness`` asks that from every state a state is reachable in which no op, walk, invalidation or context change is left. With ``RESETS`` set, only one reset is allowed and the check bites on the states after it. States before the reset drain through it trivially, and the states after it repeat every behaviour from a cleared unit.
 
 Results
-~~~~~~~
+-------
 
-Rumur v2025.02.02-1, 4 threads.
+Rumur v2025.02.02-1, 4 threads, ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 14 10 24
+   :widths: 16 40 14 10 20
 
    * - run
      - setting
@@ -62,72 +97,139 @@ Rumur v2025.02.02-1, 4 threads.
      - seconds
      - verdict
    * - ``msg_a``
-     - A stepping
-     - 42,072
-     - 1
+     - message model, A stepping
+     - 28,342
+     - 0
      - erratum counterexample, as expected
    * - ``msg_a_nostale``
-     - A, stale check off, no reset or context change
-     - 5,639,375
-     - 178
+     - A, stale check off
+     - 4,541,809
+     - 159
      - pass
    * - ``msg_b``
-     - B stepping, everything on
-     - 1,014,289
-     - 35
+     - B stepping
+     - 810,374
+     - 33
+     - pass
+   * - ``pipe_a``
+     - pipeline model, invalidations, A
+     - 1,460,340
+     - 96
+     - pass
+   * - ``pipe_b``
+     - invalidations, B
+     - 945,055
+     - 62
+     - pass
+   * - ``pipe_ctx``
+     - context changes and one reset
+     - 1,895,376
+     - 109
+     - pass
+   * - ``pipe_parked``
+     - 3 entries, 1 slot, no invalidation
+     - 969,831
+     - 42
      - pass
 
-The A run without the stale check also leaves out reset and context changes, because with them it passed 27 million states and did not finish within five minutes. Both are checked in the B run, and neither depends on the stepping.
+We also ran each rule that the B property rests on taken out of the B message model, and the variants of the pipeline rules that the plan had before. These runs are listed under the counterexamples below and are not part of ``make model``.
 
-What the model had to decide
-----------------------------
+What the models had to decide
+-----------------------------
 
-* A fill is one step from the read of its set to the write, because it owns the set for both cycles of its gap.
-* The guest read carries no version of its own. Versions only grow, so the first read of a walk (or the cache entry it used) is the oldest data in its result.
-* A walk fault is taken on the guest read only. A fault on a host read ends the slot the same way and adds nothing.
-* The B flag is tested when the fill is written, not when the result enters the walker's report register. A flag sampled at the report register, as ``FILL_DIS`` is, would let a result loaded before the transfer and held through the sweep be written afterwards.
-* An op accepted after a reset counts as accepted after an invalidation, so a dropped walk that wrote after the reset, or an incomplete clearing sweep, would be caught.
-* Parked groups wait while an invalidation is in its window, as the splitter loads them only outside it.
+* A fill is one step from the read of its set to the write, because it owns its set for both cycles of its gap. A fill held over an invalidation reads its set again after the sweep, and a cache fill rewrites the other way of its word only as read in the same gap.
+* The B flag is tested when the fill is written. The flag cannot clear while the slot holding a held fill is busy, so the fill of every walk in flight at the transfer is suppressed.
+* Both bars of the window stay: no walk starts and no cache lookup is made. In the B model either bar alone keeps every translation fresh, because a walk started in the window makes its first lookup after the sweep. With both taken out, the case of R8 in *Pigfish-VTU design review* comes back.
+* The guest read carries no version of its own, because only the host tables change in the model and the first read of a walk is the oldest data in its result.
+* ``xlat_last`` is decided when a beat is loaded into the port register, from the pages of its op already sent. The order of beats in the queue then never decides which beat is last.
+* Parked groups wait for room in the queue only while ``req_ready`` is low. A version of the model in which they also waited with ``req_ready`` high broke the acceptance rule, which counts on a parked group leaving GEN in a free slot.
+* With registered ``inv_valid`` and ``ctx_valid``, ``req_ready`` is low from the second cycle after the valid rises. Ops accepted in the first two cycles use the old context, as *Pigfish-VTU interface* allows.
+* The sweep takes GEN ahead of parked groups, so the parked groups of ops accepted before an invalidation wait for its sweep.
 
-What it leaves out
-------------------
+What they leave out
+-------------------
 
-* Invalidation kinds other than all. With one virtual machine, kind 1 is the same. Kinds 2 to 4 leave the partial-walk cache alone and only remove guest translations, which the versions here do not separate.
-* TLB sets and entries tagged with the old context. A context transfer clears the TLB and cache in the model instead, which is safe because every invalidation here removes every context.
-* Partial-walk cache evictions, ``PWC_MISS`` and the dropping of a cache fill that finds the walker's fill register taken. Each only removes a cache entry, which changes no result. They were in a first version of the model and made the A run too long.
-* ``FILL_DIS``, which ends a fill step without a write, as a walk fault does.
-* Timing. GEN slots, the output queue and ``req_ready`` are the subject of the pipeline model.
+The message model leaves out:
+
+* guest-table changes and the invalidation kinds that leave the partial-walk cache alone (kinds by ASID and by address). Only a host-table change is made, which needs the cache swept too, so it is the harder case.
+* context changes and reset in mid-traffic. With context changes the A run passed 20 million states without finishing in five minutes, so both moved to the pipeline model.
+* the order of the output queue, walks of more than two reads, cache evictions, ``FILL_DIS`` and ``PWC_MISS``, and the access check of each waiter, which is made per beat and holds no state.
+
+The pipeline model leaves out:
+
+* table versions and the partial-walk cache, which the message model covers.
+* walks of more than one read, ops of more than two groups, and more than one page in a group.
+* invalidations together with context changes or reset. With all three, 2 entries and 2 slots it passed 16 million states without finishing, so each run keeps one kind of event.
+* the 6-cycle bound of the first translation and the wait of a fill-return beat, which the workload run measures. The model checks the first group at acceptance+2 and that all work can drain.
 
 Counterexamples and bench tests
 -------------------------------
 
 A stepping, stale translation after an invalidation (``msg_a``). This is the documented erratum, found as the shortest trace:
 
-#. Op 1 (two pages) is accepted, and page 1 misses and starts a walk in slot 1.
-#. The cache misses and the host read returns version 0 data, which fills the cache.
-#. The host tables change, an invalidation is presented, transfers and sweeps the TLB and cache.
-#. Op 2 is accepted. The guest read of slot 1 returns, and the walk writes page 1 into the TLB after the sweep.
-#. Op 2 looks up page 1 and hits the translation of version 0.
+#. Op 1 is accepted, its first page misses and starts a walk. The cache misses, and the host read returns version 0 and fills the cache.
+#. The host tables change. An invalidation is presented, transfers and sweeps the TLB and the cache.
+#. Op 2 is accepted with the same page. The guest read of the walk returns after the sweep, and the A stepping writes the page into the TLB with version 0.
+#. Op 2 looks the page up and hits the stale translation.
+
+B message model with one rule taken out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - rule taken out
+     - states
+     - result
+   * - the B flag gates cache fills
+     - 217,911
+     - stale translation. A host read answered in the window of an invalidation before the table change leaves a held cache fill, which is written after the covering sweep and used by the walk of a later op
+   * - busy slots close at the transfer
+     - 60,403
+     - stale translation. An op accepted after the sweep joins a walk begun before the change
+   * - no walk starts in the window
+     - 836,463
+     - pass
+   * - no cache lookup in the window
+     - 810,385
+     - pass
+   * - both of the last two
+     - 158,198
+     - stale translation. An invalidation transfers with every slot idle, so the flag stays clear. A marked page starts a walk in the window and reads the stale cache entry before the sweep, and an op accepted after the sweep joins that walk
+
+Pipeline rules as the plan first had them:
+
+* Parked groups that never wait (``xlat_ready`` low, ``req_ready`` on queue occupancy alone) overflowed a 4-deep queue in a trace of 26 cycles (405,410 states). Three two-page ops hit the TLB while the port stalls, and their parked groups keep coming after ``req_ready`` drops.
+* With the rules of the plan (*Pigfish-VTU plan*, section Acceptance and GEN order), the queue must hold the beat that the rule counts, a parked group in GEN and one in CMP, and the first group of the new op. A 3-deep queue overflowed (296,207 states), and 4 is enough with 3 entries. In the full design the op in DEC adds one more, so the queue needs 5 beats, and the RTL has 8.
+* Parked groups that waited for room also while ``req_ready`` was high overflowed the parked contexts in 3,557 states. The acceptance rule raised ``req_ready`` counting on a parked group to leave GEN in the next free slot, and a third op parked.
 
 Bench tests that follow from the models:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 28 72
 
    * - test
      - sequence and check
    * - ``inv_during_walk_a``
-     - the trace above with a slow guest read. On A the stale hit is the expected result of the erratum, on B op 2 must walk again and get the new translation
+     - the erratum trace with a slow guest read. On A the stale hit is the expected result
    * - ``inv_during_walk_b``
-     - on B, two walks in flight at the transfer, one finishing during the sweep and one after it. Both results reach their waiters, neither is written, and the flag clears when the last slot frees
-   * - ``inv_fill_held``
-     - a walk finishes while an invalidation is in its window. On A its fill is written after the sweep, on B it is not, and the slot frees in both
-   * - ``join_after_inv``
-     - op 1 misses page X, an invalidation transfers, op 2 misses page X after the sweep. Op 2 must start its own walk and never join the walk of op 1
+     - the same on B, and with two walks in flight at the transfer, one ending in the window and one after it. Both results reach their waiters, neither is written, op 2 walks again and gets the new translation, and the flag clears when the last slot frees
+   * - ``inv_held_cache_fill_b``
+     - an invalidation transfers while a host read is outstanding, the tables change and a second invalidation follows. The held cache fill is not written, and a later walk misses the cache
+   * - ``inv_join_closed_walk``
+     - op 1 misses a page, an invalidation transfers, op 2 misses the same page after the sweep. Op 2 starts its own walk and never joins the walk of op 1
+   * - ``inv_idle_walker_marked_page_b``
+     - an invalidation with every slot idle while a page of an earlier op is marked. The marked page walks only after the sweep and gets the new translation
    * - ``two_walks_one_page``
-     - a lookup before a fill write misses and walks again, both walks fill the same page, and the TLB holds it once
-   * - ``ctx_during_walk``
-     - a context change presented with a walk in flight. ``ctx_ready`` waits for the walk and its fill, and no translation uses the new context
+     - a lookup misses while a walk of its page is closed or filling, both walks fill the page, and the TLB holds it once
+   * - ``xlat_stall_parked_groups``
+     - multi-group hit ops back to back while ``xlat_ready`` is held low for many cycles. No beat is lost or repeated, and ``req_ready`` stays low until the queue drains
+   * - ``parked_contexts_full``
+     - two multi-group ops parked, a stalled port, then a third op on the request link. It is not accepted until a context frees, and its first page still comes 5 cycles after acceptance
+   * - ``fill_return_hole``
+     - a stream of single-page hits on every cycle while a walk finishes. The fill-return beat reaches the port after the idle GEN slot
+   * - ``ctx_change_first_cycles``
+     - ops on the request link in the first two cycles of ``ctx_valid`` and a walk in flight. Both ops are translated in the old context, and ``ctx_ready`` waits for the walk and its fill
    * - ``reset_during_walk``
-     - ``rst_n`` with reads outstanding and a fill pending. No translation or credit of the old ops appears, all 16 credits return, and a later op accepted after a table change walks again
+     - ``rst_n`` with reads outstanding and a fill pending. No translation or credit of the old ops appears, all 16 credits return before ``req_ready`` rises, and the first op after it walks again

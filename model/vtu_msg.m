@@ -7,8 +7,6 @@ const
   WAYS: 2;
   STEPPING_B: false;           -- false models the A stepping
   CHECK_STALE: true;           -- false hides the documented A erratum
-  WITH_RESET: true;
-  WITH_CONTEXT: true;
 
 -- TYPES
 
