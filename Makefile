@@ -30,3 +30,4 @@ function:
 # WHOLE SIGN-OFF
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory checks

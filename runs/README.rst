@@ -106,3 +106,23 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.8%
+   * - `010 <010_first_signoff.rst>`_
+     - 91ff33a, layout of 1fe6afd
+     - whole sign-off
+     - (+59.8)
+     - 0
+     - (+8.1)
+     - 0
+     - 0
+     - 9,898
+     - 61.7%
+   * - `011 <011_signoff_pass.rst>`_
+     - e3868d5 rebuilt, RTL 7279079
+     - whole sign-off, PASS
+     - (+73.1)
+     - 0
+     - (+7.6)
+     - 0
+     - 0
+     - 9,936
+     - 61.8%
