@@ -125,4 +125,4 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 0
      - 9,936
-     - 61.8%
+     - 61.3%
