@@ -98,38 +98,38 @@ Rumur v2025.02.02-1, 4 threads, ``make model``.
      - verdict
    * - ``msg_a``
      - message model, A stepping
-     - 28,342
+     - 20,685
      - 0
      - erratum counterexample, as expected
    * - ``msg_a_nostale``
      - A, stale check off
      - 4,541,809
-     - 159
+     - 160
      - pass
    * - ``msg_b``
      - B stepping
      - 810,374
-     - 33
+     - 31
      - pass
    * - ``pipe_a``
      - pipeline model, invalidations, A
      - 1,460,340
-     - 96
+     - 80
      - pass
    * - ``pipe_b``
      - invalidations, B
      - 945,055
-     - 62
+     - 47
      - pass
    * - ``pipe_ctx``
      - context changes and one reset
      - 1,895,376
-     - 109
+     - 89
      - pass
    * - ``pipe_parked``
      - 3 entries, 1 slot, no invalidation
      - 969,831
-     - 42
+     - 37
      - pass
 
 We also ran each rule that the B property rests on taken out of the B message model, and the variants of the pipeline rules that the plan had before. These runs are listed under the counterexamples below and are not part of ``make model``.
