@@ -95,3 +95,9 @@ max = 6
 [[goal]]
 figure = "bench_credit_loop_cycles"
 max = 1
+
+# The outline is fixed at RTL freeze: its bounding box is 264.384 um x 190.08 um,
+# sized for 62% starting utilization on the L.
+[[goal]]
+figure = "die_area_um2"
+max = 50260
