@@ -11,6 +11,7 @@ BUILD ?= build
 -include tb/bench.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/pigfish_vtu.toml
 SIGNOFF_JOBS ?= 8
