@@ -1,7 +1,7 @@
 Pigfish-VTU plan
 ================
 
-Pigfish-VTU is the vector translation unit of one core of a 96-core virtualized server CPU. It takes one vector load or store op a cycle, finds the 4 KiB guest virtual pages that the op's elements touch, and translates them to host pages through a 2,048-entry combined TLB, an eight-walk nested walk sequencer and a 256-entry partial-walk cache. Ops that wait for walks are held in a 16-entry pending-vector table, which returns issue credits to vector dispatch. The block is one flat level, ``pigfish_vtu``, in ASAP7 at 1.11 GHz (900 ps) at the slow corner (SS, 0.63 V, 100 C), with about 80,000 placed cells and 34 SRAM macros.
+Pigfish-VTU is the vector translation unit of one core of a 96-core virtualized server CPU. It takes one vector load or store op a cycle, finds the 4 KiB guest virtual pages that the op's elements touch, and translates them to host pages through a 2,048-entry combined TLB, an eight-walk nested walk sequencer and a 256-entry partial-walk cache. Ops that wait for walks are held in a 16-entry pending-vector table, which returns issue credits to vector dispatch. The block is one flat level, ``pigfish_vtu``, in ASAP7 at 1.11 GHz (900 ps) at the slow corner (SS, 0.63 V, 100 C), with 34 SRAM macros and 66,093 standard cells placed (runs record 011).
 
 What the ports and registers do is specified in the interface note (*Pigfish-VTU interface*). This note is the plan of the implementation: structure, pipeline, memories, clocks, floorplan, power and test, with the sizes and margins derived.
 
@@ -9,6 +9,27 @@ Parameters
 ----------
 
 ``LANES`` is the number of lookup lanes and the only sizing parameter. The plan is 4, and 2 to 4 is accepted. It sets the pages translated per cycle, the width of the translation port and most of the logic in the splitter, the crossbars and the output queue. The first synthesis counted the cells at ``LANES = 4`` (see the runs record), so the block is built with 4 lanes.
+
+We first planned about 80,000 placed cells, the estimate given in the scope of *Pigfish-VTU requirements*. The block is smaller than that. ``LANES`` is already at its maximum of 4, so no setting makes it larger, and we neither add logic to reach a cell count nor leave out any function. The measured size therefore stands. The figures below are those of runs record 011, whose layout is the signed-off A stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - standard cells
+     - taps
+   * - synthesis
+     - 54,950
+     - none
+   * - placement
+     - 63,927
+     - 7,178
+   * - final layout, spares included
+     - 66,093
+     - 7,178
+
+The final layout holds 3,204 spare cells and 9,936 um2 of standard cells without taps. With the SRAMs that is 61.3% of the L, or 61.8% with the taps, against the 62% for which the outline was sized. Fillers are left out of every count.
 
 Units
 -----
