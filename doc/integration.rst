@@ -6,26 +6,135 @@ Pigfish-VTU is delivered as a hard block, one per core, placed against the core'
 Views
 -----
 
-Each stepping is delivered as GDS, LEF, Liberty timing views at the slow and fast corners, the netlist, extracted parasitics (SPEF) and the mode constraints (SDC). The B stepping shares every base layer with the A stepping, and the base-layer XOR of the two GDS files is empty.
+Each stepping is delivered as GDS, LEF, Liberty timing views at the slow and fast corners, the netlist, extracted parasitics (SPEF) and the mode constraints (SDC). The B stepping shares every base layer with the A stepping, and the base-layer XOR of the two GDS files is empty. How each view is read at the top is described in `Hand-off views`_.
+
+The B stepping is a metal-only respin of the routed A database. Placement, clock tree, pins, pin order and outline are those of A, and sign-off holds them unchanged. Only the signal wiring on M1 to M7 changes, where spare cells are connected. A top built on the A views therefore takes the B views without a change of floorplan.
+
+The timing views of each stepping are written from its own routed database, one corner per session, with the functional SDC from which ``set_driving_cell`` is removed. With both corners loaded in one session, the fast view would take the slow clock-to-output and hide hold at the top. With the driving cell in the SDC, the timing model counts the driver's delay into every input arc, and the top would read hold better than it is.
+
+The A stepping holds 3,204 spare cells in 168 groups, among them 5 spare flops on ``clk`` and 4 on ``pclk``. The number of spare cells left after the B respin follows from the B respin.
 
 Placement and pins
 ------------------
 
-* The block is an L in a bounding box of 264.384 by 190.08 um. The notch above (144.288, 105.84) is empty on every layer and belongs to the load-store queue.
-* Request pins (``req_*``) lie on the notch's vertical inner edge and translation pins (``xlat_*``) on its horizontal inner edge, facing the load-store queue. The L2 walk port (``l2_*``) is on the bottom edge between x 85 and 146 um. Context, invalidation, credit, APB, clock, reset and scan pins are on the left edge.
-* Signals use M1 to M7 inside the block. Supply pins are on the M8 and M9 mesh.
+* The block is an L in a bounding box of 264.384 by 190.08 um (50,254 um2). The notch above (144.288, 105.84) is 120.096 by 84.24 um and belongs to the load-store queue.
+* Signals use M1 to M7 inside the block. M8 and M9 carry only the power grid.
+* Every pin is 0.288 um long, lies inside the L against its edge and sits on a routing track. Pins are the same in both steppings.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 36 30 10 24
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - left
+     - M4
+     - y 47.5 to 81.7
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``
+     - left
+     - M4
+     - y 83.1 to 92.6
+   * - ``clk``
+     - left
+     - M4
+     - y 95.1
+   * - ``disp_credit_*``
+     - left
+     - M4
+     - y 99.1 to 101.4
+   * - ``ctx_*``, ``inv_*``
+     - left
+     - M4
+     - y 104.8 to 173.2
+   * - ``req_*``
+     - notch, upright edge (x 144.288)
+     - M4
+     - y 106.9 to 154.9
+   * - ``xlat_*``
+     - notch, lower edge (y 105.84)
+     - M5
+     - x 145.3 to 246.0
+   * - ``l2_*``
+     - bottom
+     - M5
+     - x 86.4 to 143.5
+
+Notch
+~~~~~
+
+The block has no cell, wire or grid in the notch. Its abstract blocks every layer over the L, with obstructions that reach 0.023 um past the notch's edges. The M1 and M2 rail along the lower edge is centred on that edge, so half of its 0.018 um width lies in the notch. Inside the block, routing was kept out of a 0.144 um strip along the notch's edges on the layers of these rails and pins. The load-store queue should keep the same strip clear: M1 and M2 along both edges, M4 along the upright edge and M5 along the lower edge. The request and translation pins are reached from the notch side through that strip.
+
+Supply
+~~~~~~
+
+The supply pins are the straps of the M8 and M9 mesh, 1.6 um wide, a VDD and a VSS strap every 10.8 um.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - layer
+     - net
+     - centres (um)
+     - extent
+   * - M9
+     - VDD
+     - x = 5.9 + 10.8 k, 24 straps
+     - the 13 in the left part run the full height. The 11 under the notch end at y 104.84
+   * - M9
+     - VSS
+     - x = 2.7 + 10.8 k, 25 straps
+     - the 13 in the left part run the full height. The 12 from x 143.1 on end at y 104.84
+   * - M8
+     - VDD
+     - y = 5.9 + 10.8 k, 17 straps
+     - full width below the notch, ending near x 143.3 in the top arm
+   * - M8
+     - VSS
+     - y = 2.7 + 10.8 k, 18 straps
+     - full width below the notch, ending near x 143.4 in the top arm
+
+The chip grid must connect to every M9 strap along its length. Sign-off found a static drop of 1.65% on VDD and 1.33% on VSS at 192 mW (168 mW of it in the SRAMs, an estimate), with each M9 strap held at the supply over its whole length. Because drops of the levels add, the chip's grid down to these straps must stay within the rest of the 3% budget: 1.35% on VDD and 1.67% on VSS.
 
 Clocks and resets
 -----------------
 
-* ``clk`` is the core clock (900 ps). ``pclk`` is the APB clock (10 ns), asynchronous to ``clk``. In scan shift both carry the 10 ns tester clock, in phase.
+* ``clk`` is the core clock (900 ps). ``pclk`` is the APB clock (10 ns), asynchronous to ``clk``. In scan shift both carry the 10 ns tester clock, in phase, and the paths between them are timed.
 * ``rst_n`` must be driven together with the resets of vector dispatch, the load-store queue and the L2 port, and held low for at least 8 ``clk`` cycles. ``presetn`` must be held low for at least 4 ``pclk`` cycles. Both are asynchronous at the pin and synchronized inside.
 * ``pclk`` must run for the core to leave reset, because ``req_ready`` waits for the control register to reach the core.
+
+The clock latencies below were measured on the extracted layout of run 011 by the clock-tree check (*Pigfish-VTU own checks*). Macro arrivals rest on the typical-only SRAM views and are estimates.
+
+.. list-table:: Clock insertion delay, A stepping (ps)
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - clock
+     - sinks
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - 805 port registers
+     - 242 to 259
+     - 145 to 155
+   * - ``clk``
+     - 34 SRAM macros
+     - 257 to 285
+     - 154 to 171
+   * - ``pclk``
+     - 51 port registers
+     - 114 to 116
+     - 66 to 68
+
+Sign-off puts the mean arrival of ``clk`` at the port registers at 239 ps at SS, 179 ps at TT and 146 ps at FF, with 9.3 ps of port skew at SS, and that of ``pclk`` at 107, 78 and 62 ps. The top should clock its own registers on the block's links at these mean arrivals. The B stepping keeps the clock tree of A, and its latencies will be measured by the run of the B respin.
 
 Timing budgets
 --------------
 
-The block's port budgets, counted from the mean clock arrival at its port registers, are those of the specification:
+The block's port budgets are those of the specification's locked limits. Each is the delay allowed outside the block, counted from the mean clock arrival at its port registers, with a minimum of 0 for hold.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +143,29 @@ The block's port budgets, counted from the mean clock arrival at its port regist
    * - ports
      - budget outside the block
      - note
-   * - ``req_*`` in, ``xlat_*`` out
+   * - ``req_*``, ``xlat_*``, both ways
      - 405 ps
      - ``xlat_ready`` reaches the output register enables and the credit count in the same cycle
-   * - ``ctx_*``, ``inv_*`` in
+   * - ``ctx_*``, ``inv_*``, both ways
      - 360 ps
      -
    * - ``disp_credit_*`` out
      - 450 ps
      -
-   * - ``l2_*`` both ways
+   * - ``l2_*``, both ways
      - 495 ps
      - ``l2_req_ready`` reaches the walker's request register in the same cycle
    * - ``apb_*``
      - 4 ns of ``pclk``
      -
-   * - ``rst_n``, ``scan_*``
-     - 40% of the period
-     -
+   * - ``scan_*``
+     - 360 ps in the functional mode, 4 ns in shift
+     - ``scan_en`` is held at 0 in the functional mode
+   * - ``rst_n``, ``presetn``
+     - at most 900 ps to the first synchronizer stage
+     - asynchronous, no hold requirement
+
+Run 011 leaves +73.1 ps of setup slack at SS and +7.6 ps of hold slack at FF inside the A stepping. The worst hold path runs from the walker's report register to a data input of a bank 2 SRAM. A flat timing run of the top reads hold inside a block 4 to 6 ps worse than the block's own run does. The block therefore keeps at least +6 ps of hold slack at FF, in the A stepping and through the B respin, so that the top's flat run still finds no hold violation inside it.
 
 Bring-up
 --------
@@ -59,3 +173,6 @@ Bring-up
 * After ``rst_n`` the block clears its TLB and partial-walk cache, loads the control shadow and returns 16 credits, within 400 ``clk`` cycles. Dispatch counts credits from zero.
 * Load the context before the first op, and invalidate after every table change that must take effect.
 * A-stepping erratum: a walk that began before an invalidation can still install its translation after it. Software that must not see an old translation after changing a table waits until all ops issued before the change have completed, then invalidates. The B stepping needs no such wait.
+* The B stepping suppresses the fills of the walks in flight when an invalidation transfers. Their results still reach the ops that wait on them, and no new walk starts until they have ended. Misses after an invalidation can therefore wait longer in B than in A.
+* The B stepping adds ``CTRL`` bit 7 (``PWC_MISS``), which makes every partial-walk cache lookup miss, so that every walk reads the host tables. In the A stepping the bit reads 0 and a write to it has no effect.
+* Software tells the steppings apart by writing ``CTRL`` bit 7 with 1 and reading it back: B reads 1 and A reads 0. The write should be made while nothing depends on the partial-walk cache, or the bit cleared again afterwards.
