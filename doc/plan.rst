@@ -258,7 +258,8 @@ The static drop limit is 3% per rail with 3 mW for each ``128x64`` and 5 mW for 
 * Every M9 strap is a pin, so the M9 pitch sets how finely chip integration feeds the block. At 10.8 um each net has 24 or 25 pins spread over the whole L, and every 16.72 um macro lies under at least one M9 strap of each net.
 * M6 and M8 both run across, so M6 reaches M8 only through M7. With M7 straps of each net every 10.8 um, no point of an M6 strap is more than 5.4 um from one. They take about 12% of the M7 tracks.
 * The SRAMs' supply pins are M4 bars 0.096 um wide across the macro, which carry little current sideways. The macro grid's M5 straps every 2.7 um give each bar 6 vias per net on a ``128x64`` and 12 on a ``64x256``, and no bar carries current more than 1.35 um. With their wide-metal spacing they take about a fifth of the M5 tracks over the SRAMs.
-* The translation pins on M5 lie along the notch's lower edge and keep the straps off the two rails below it, which therefore have no vias between x 144.3 and 264.4 um. The two rows that use these rails hold only their taps and end caps, under placement blockages (runs record 009).
+* The translation pins on M5 lie along the notch's lower edge, and the grid stops the M5 straps short of them (at y 105.05 um for VDD and 105.32 um for VSS). The two rails below the edge, at 105.57 and 105.84 um, therefore have no vias between x 144.3 and 264.4 um and are fed only along their 0.018 um width from the top arm. The two rows that use these rails hold only their 10 taps, under placement blockages (runs record 009).
+* We leave these rows empty. Two rows of 0.27 um under the notch's width of 120.096 um are 2 x 0.27 x 120.096 = 64.9 um2, which is 0.16% of the L's 40,137 um2 and 0.65% of the 9,936 um2 of standard cells. The L keeps 61.3% utilization with them empty, so the cost stands.
 
 Timing budgets
 --------------
