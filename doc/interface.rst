@@ -261,7 +261,19 @@ Once ``inv_valid`` is high, ``req_ready`` goes low, and ``inv_ready`` rises only
 
 A-stepping erratum. A walk that began before an invalidation's transfer still writes its result into the TLB, and its host translations of guest table pages into the partial-walk cache, after the sweep. An op accepted after the invalidation can then hit a translation from before it. Software that changes tables and must not see the old translation afterwards has to wait until no walk is in flight (all ops issued before the table change have completed) before it invalidates. The B stepping removes the erratum.
 
-B stepping. When an invalidation transfers while any walk is in flight, the unit stops writing walk results into the TLB and the partial-walk cache until no walk is in flight. Those results are still delivered to the ops that wait on them, all of which were accepted before the invalidation.
+B stepping. When an invalidation transfers while any walk is in flight, the unit suppresses fills until no walk is in flight. A walk is in flight from its start until its result has reached every op that waits on it and its fill step has ended, and a partial-walk cache fill that still waits to be written counts as a walk in flight. While fills are suppressed:
+
+* Each walk result is delivered, as a translation or a fault, to every op that waits on it. All these ops were accepted before the transfer, because no op joins a walk begun before it.
+* No result is written into the TLB, and no host translation of a guest table page into the partial-walk cache.
+* No walk starts, and missed pages stay marked.
+
+Suppression ends in the first cycle in which no walk is in flight, and a walk can start in the next cycle. Because no walk starts while it lasts, it only waits for the walks in flight at the transfer. These make no cache lookup until the sweep ends, so suppression ends at the latest one walk's time after the sweep. An invalidation that transfers while suppression lasts extends it in the same way.
+
+This note bounds neither a walk's time nor the L2's response time, which may be any delay, so the wait of a miss after an invalidation has no bound in cycles. In walks, a missed page waits at most until the sweep has ended and every walk in flight at the transfer has delivered its result, and then for a slot as at any other time. For an L2 that keeps ``l2_req_ready`` high and answers every read within ``R`` cycles of the request's transfer, the walker's own steps give a bound:
+
+* A read takes at most ``R + 10`` cycles. It waits up to 7 cycles behind the requests of other slots, takes 1 to send the request, ``R`` for the L2 and 2 to take the response.
+* A walk makes at most 24 reads and 4 cache lookups of 4 cycles each. While suppression lasts, the lookups of the other walks in flight add at most 28 x 4 cycles.
+* A walk in flight at the transfer therefore ends its reads and lookups within ``24 (R + 10) + 128`` cycles after the sweep (656 cycles for ``R = 12``). Suppression ends when, in addition, the results of these walks have been taken into fill-return beats, one result at a time, as the output queue accepts them.
 
 Credits
 -------
@@ -293,7 +305,7 @@ The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready
    * - 0x004
      - ``CTRL``
      - RW
-     - bit 0 ``COUNT_EN``: the counters count. Bit 1 ``FILL_DIS``: walk results are delivered but not written into the TLB. Bit 7 ``PWC_MISS`` (B stepping only): every partial-walk cache lookup misses. Other bits read 0. Reset value 0
+     - control bits, in the table below. Reset value 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -319,9 +331,56 @@ The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready
      - RO
      - snapshot: translations accepted on the translation port with a nonzero fault code
 
-An access to any other address, or a write to a read-only register, completes with ``apb_pslverr`` high, reads 0 and changes nothing. In the A stepping, bit 7 of ``CTRL`` reads 0 and a write to it has no effect.
+.. list-table:: ``CTRL`` bits
+   :header-rows: 1
+   :widths: 8 16 12 64
+
+   * - bit
+     - name
+     - stepping
+     - when 1
+   * - 0
+     - ``COUNT_EN``
+     - A, B
+     - the counters count
+   * - 1
+     - ``FILL_DIS``
+     - A, B
+     - walk results are delivered but not written into the TLB
+   * - 7
+     - ``PWC_MISS``
+     - B
+     - every partial-walk cache lookup is taken as a miss, so each walk reads the host tables for every guest table page. A lookup that would hit still makes its way the most recent, and cache fills are written as usual. In the A stepping the bit reads 0 and a write to it has no effect
+
+The other bits read 0 and ignore writes. Every bit is written from byte 0 of ``apb_pwdata`` when ``apb_pstrb[0]`` is 1, is cleared by ``presetn`` and reaches the core through the shadow described below.
+
+An access to any other address, or a write to a read-only register, completes with ``apb_pslverr`` high, reads 0 and changes nothing.
 
 ``CTRL`` is kept in the ``pclk`` domain and copied to a core shadow by a handshake. The core acts on the shadow. A write takes effect in the core within 8 ``pclk`` cycles after its transfer, and ``CTRL_BUSY`` reads 1 until the handshake has ended. Because a write waits while ``CTRL_BUSY`` is 1, the core sees every value written, in order.
+
+Software tells the steppings apart by writing ``CTRL`` with bit 7 set and reading it back. The B stepping reads 1 and the A stepping reads 0. The write keeps bits 0 and 1 at the values they should have. In B it makes every cache lookup miss, so it should be made while nothing depends on the partial-walk cache (after reset, before the first op), or bit 7 should be cleared again afterwards.
+
+.. list-table:: Differences between the steppings
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - behaviour
+     - A
+     - B
+   * - fills of the walks in flight when an invalidation transfers
+     - written after the sweep (the erratum)
+     - not written, results delivered
+   * - walk starts after such an invalidation
+     - from the end of the sweep
+     - from the end of the sweep and of every walk in flight at the transfer
+   * - ``CTRL`` bit 7
+     - reads 0, writes ignored
+     - ``PWC_MISS``
+   * - L2 reads of a walk while bit 7 is set
+     - as without it
+     - the host walk of every guest table page
+
+Ports, the ``ID`` register, the other registers and the resets behave alike. Counter values can differ between the steppings, because B misses where A hits a translation from before an invalidation, and ``PWC_MISS`` adds reads but no walks.
 
 The counters are 32 bits wide, run in the core domain while ``COUNT_EN`` is 1 in the shadow, and wrap. They are only read through snapshots. A write to ``SNAP`` copies all four counters at one core cycle into the snapshot registers, which the four counter addresses then read. ``SNAP_BUSY`` reads 1 from the write until the new values are readable, at most 12 ``pclk`` cycles. The counters and snapshot registers are 0 after their resets.
 
@@ -362,9 +421,9 @@ Conflicts and order
    * - a fill and a lookup on one set
      - The fill reads and writes its set in cycles in which no lookup runs. A lookup before the write misses and walks again, a lookup after it hits. The order between them is free.
    * - an invalidation against walks in flight
-     - Covered by the invalidation rules and, for the A stepping, the erratum. Joining a walk that began before the transfer is impossible after it.
+     - Covered by the invalidation rules, the erratum for the A stepping and fill suppression for the B stepping. Joining a walk that began before the transfer is impossible after it.
    * - an invalidation against fills
-     - No fill is written during the sweep. Fills held until its end are written after it (A) or dropped (B, while any walk of before the transfer is in flight).
+     - No fill is written during the sweep. In A, fills held until its end are written after it. In B, no walk in flight at the transfer writes the TLB or the partial-walk cache, whether its fill falls in the sweep or after it, and its result still reaches every op that waits on it. Walks that start after suppression ends fill as usual.
    * - an invalidation against a sweep
      - ``inv_ready`` is low during a sweep, so the second invalidation waits.
    * - an invalidation and a context change both pending
