@@ -159,7 +159,7 @@ Miss, fill and invalidation
 * A pending invalidation drops ``req_ready`` before ``inv_ready`` rises, so no op is accepted at or after its transfer until the sweep ends. From the cycle in which ``inv_ready`` is high until the sweep ends, no walk starts, no cache lookup is made and no fill is written, and at the transfer every busy slot closes to joining. The sweep starts once the first groups of the ops accepted before it have left GEN and covers the 128 sets of all four banks together, a read and a write cycle for each set (256 cycles), and the cache for the kinds all and VMID.
 * A context change waits for all work to finish, as specified in the interface note.
 
-The A stepping writes fills of walks begun before an invalidation after its sweep. This is the erratum of the interface note. The B stepping adds one flag, set when an invalidation transfers while any slot is busy and cleared when none is, which blocks TLB and cache fill writes while set.
+The A stepping writes fills of walks begun before an invalidation after its sweep. This is the erratum of the interface note. The B stepping adds one flag, set when an invalidation transfers while any slot is busy or a cache fill waits, and cleared in the first cycle with neither. While it is set, TLB and cache fill writes are blocked and no walk is allocated, so the flag waits only for the walks begun before the invalidation. It holds allocation and not the walker's hold input, because that input also stops cache lookups, and the walks in flight would then never end.
 
 The miss and invalidation protocol was model-checked before the table and walker RTL was written (*Pigfish-VTU protocol model*).
 
@@ -294,4 +294,4 @@ Test and spares
 B stepping
 ----------
 
-Both changes are made with spares and metal only: the fill-suppression flag (one flop and about 10 gates on the fill write enables) and ``CTRL`` bit 7, which forces cache misses (one flop in each domain and about 6 gates). Their RTL is a patch in ``eco/`` that make applies to a copy of the A RTL, and the layout change is a script that rewires spares on the routed A database. The base layers of the two GDS files must be equal.
+Both changes are made with spares and metal only: the fill-suppression flag (one flop and about 10 gates on the fill write enables and the walk allocation) and ``CTRL`` bit 7, which forces cache misses (one flop in each domain and about 6 gates). Their RTL is a patch in ``eco/`` that make applies to a copy of the A RTL, and the layout change is a script that rewires spares on the routed A database. The base layers of the two GDS files must be equal.
