@@ -138,3 +138,71 @@ Second review
      - medium
      - ``req_ready`` is low and parked groups wait while the group queue holds more than one beat, so the queue drains first.
      - ``stalls`` (one stall followed by a stream)
+
+A stepping, open items
+----------------------
+
+These items were left after the A stepping passed sign-off in run 011. An item marked open has no covering test or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 30 24
+
+   * - case
+     - failing case
+     - fix or answer
+     - covering test or run
+   * - planned size
+     - The plan and the requirements gave about 80,000 placed cells. The block has 54,950 cells after synthesis and 66,093 placed standard cells with spares, plus 7,178 taps.
+     - ``LANES`` is at its maximum of 4, and nothing is padded or cut. The plan gives the measured size with this reason, and the README shows both figures.
+     - run 011 (size check: 54,774 cells without buffers and ties, at most 240,000)
+   * - surviving mutants
+     - Sign-off's mutants leave 2 of 30 (a bank 0 clock gate enable stuck at 1, bit 32 of a missed-page mask stuck at 0 in ``has_marks``) and 2 of 20 in control (the reset stuck at 1 in the logic of the walker's ``size_q``, ``report_load`` stuck at 1 for ``fill_write_q``). The bars are met.
+     - An answer for each survivor, a new test or a reason why none can catch it, is still to be written in *Pigfish-VTU own checks*.
+     - open
+   * - protocol-model cases
+     - *Pigfish-VTU protocol model* names eleven bench tests for its counterexamples and covers. The bench has two of them by name, and the others are not yet matched to its directed cases.
+     - A table of each model case against the directed test that covers it, in *Pigfish-VTU protocol model*.
+     - open
+   * - hold margin
+     - Run 011 leaves +7.6 ps of hold slack at FF. A flat timing run of the top reads hold inside a block 4 to 6 ps worse than the block alone, which leaves as little as 1.6 ps, and the B rewiring can take more.
+     - The block keeps at least +6 ps at FF through the B respin, as the integration notes state.
+     - run 011 for A. For B: open
+   * - rows under the notch
+     - The M5 translation pins stop the M5 straps, so the two rails below the notch get no vias. The VSS rail dropped 93 mV at a spare cell in run 008.
+     - The two rows hold only taps, under placement blockages, and stay so. They cost 64.9 um2, 0.16% of the L (*Pigfish-VTU plan*, Power grid).
+     - runs 009 and 011 (static drop 1.65% on VDD, 1.33% on VSS)
+   * - names of the mutant bars
+     - The README called the mutant and coverage bars "specification", but they are the sign-off command's own (85% of 30, 70% of 20 in control, 90% of lines and branches).
+     - The README names the source of every bar: the locked limits, the requirements or the sign-off command.
+     - none needed
+
+B stepping change
+-----------------
+
+These are the cases of the B patch (fill suppression and ``PWC_MISS``) that the respin must keep. No bench run on the B RTL is recorded yet, so none is claimed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 30 24
+
+   * - case
+     - failing case
+     - fix or answer
+     - covering test or run
+   * - writes gated at their source
+     - The TLB fill enable feeds both the fill request and the end of the fill step. A flag that gated only the request at the bank would leave the fill step waiting for an acknowledge that never comes, and the slot would never free. A flag that ended the step but left the request would still write the fill.
+     - The flag gates the TLB and cache fill enables themselves. A suppressed TLB fill and a suppressed cache fill each end their fill step at once, without a write.
+     - ``msg_b`` and ``pipe_b`` (pass, suppressed fills at model level). Bench run of ``invalidate`` on B: open
+   * - a flag that must clear
+     - Had the flag held walks through the walker's hold input, which also stops cache lookups, the walks in flight would stop at their next lookup, no slot would free and the flag would never clear.
+     - The flag holds walk allocation only. Lookups go on, and the flag clears in the first cycle with no walk in flight.
+     - open (the recorded ``msg_b`` run does not hold allocation under the flag)
+   * - shift hold of the new crossing
+     - In shift, ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is shorter (114 to 116 ps against 242 to 259 ps at the ``clk`` port registers at SS). The new path from ``CTRL`` bit 7 to its core shadow bit is launched early and can fail hold.
+     - The path takes its hold delay from spare buffers or from the route. No new cell is added.
+     - B respin run record, open
+   * - functions and spares in the netlist
+     - The respin must build both functions from spare cells alone and leave the rest of the netlist as A has it.
+     - Fill suppression takes one flop and about 10 gates, ``PWC_MISS`` one flop in each domain and about 6 gates. The counts of cells used and spares left follow from the respin.
+     - B respin run record, open
