@@ -184,6 +184,61 @@ Self-tests
      - layout with the clock pin of the ``disp_credit_valid`` register opened
      - 1 port register without a clock
 
+Base-layer XOR
+--------------
+
+The B stepping is a metal-only respin of A, so every layer below M1 of its GDS must equal A's. ``make xor`` runs ``scripts/gds_xor.py`` on ``build/flow/final.gds`` (A) and ``build/flow_b/final.gds`` (B) and writes the count of differing polygons on each base layer to ``build/xor/base_xor.csv``. Both layouts are flattened one layer at a time and XORed in 30 um tiles on 4 threads. Pieces of a difference that cross a tile edge are merged before they are counted. The script exits with 0 when every count is zero, 1 on any difference and 2 when it cannot judge its inputs.
+
+Which layers lie below M1 is read at run time from the kit's KLayout technology file (``asap7.lyt``) and the layer properties file that it names. M1 and every via and metal that the technology's connectivity joins above it are metal layers, with all their datatypes. Every other layer of the properties file is a base layer, which gives 36 layer and datatype pairs (well, fin, gate, GCut, active, the selects, LIG, LISD, V0, SDT, the threshold layers, the cell boundary and the die area among them). The check stops with status 2 when:
+
+* a layer of either GDS, or of the kit's cell layouts, is not in the layer map, or the technology file maps no M1;
+* a file is missing or cannot be read, or holds no ``pigfish_vtu`` cell;
+* a base layer that every cell of the kit's LVT and SLVT libraries draws (well, fin, gate, GCut, N and P select, LIG and the cell boundary) is empty in either layout. This catches a GDS streamed without the cell layouts, whose base layers would XOR clean.
+
+The check was run on bad inputs with ``make xor-fault``, which took 3 min 10 s in all. The moved cell is written by ``tests/cases/moved_cell.py``, which moves the lowest, then leftmost, logic cell of A by one placement site, and the other inputs by ``tests/cases/broken_gds.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - case
+     - input held against A
+     - status
+     - result
+   * - ``moved_cell``
+     - A with the ``INVx2_ASAP7_75t_L`` at (41.364, 0) um moved by 0.054 um in x
+     - 1
+     - 13 of 36 layers differ, in 79 s: fin 10, V0 9, LISD 8, active 4, SDT 4, GCut 3, LIG 3, and well, gate, N select, P select, LVT and boundary 1 each
+   * - ``self``
+     - A itself
+     - 0
+     - 36 layers equal, in 73 s
+   * - ``no_well``
+     - A with layer 1/0 emptied
+     - 2
+     - well drawing (1/0), which every cell draws, is empty
+   * - ``unmapped``
+     - A with one box on layer 250/0
+     - 2
+     - layer 250/0 is not in the layer map
+   * - ``unreadable``
+     - a text file
+     - 2
+     - stream has unknown format
+   * - ``no_top``
+     - the kit's LVT cell library
+     - 2
+     - no top cell ``pigfish_vtu``
+
+The first lines of the moved-cell log and its verdict::
+
+    gds_xor: 1/0 well drawing: 545394 and 545394 shapes, 1 differ (2.0 s)
+    gds_xor: 1/251 well pin: 538212 and 538212 shapes, 0 differ (1.0 s)
+    gds_xor: 2/0 fin drawing: 5457720 and 5457720 shapes, 10 differ (8.1 s)
+    gds_xor: FAIL 13 of 36 base layers differ (well drawing 1, fin drawing 10, Gate drawing 1, ...), 79 s
+
+On A's GDS (121 MB, 66,000 cells) one run takes about 75 s on 4 threads, of which about 20 s go to counting the flat shapes of each layer for the table. The XOR of B against A has not been run, because the B layout has not been built yet.
+
 What is not checked
 -------------------
 
