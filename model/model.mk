@@ -32,6 +32,7 @@ pipe_parked_EXPECT    := pass
 
 model: model-check-tools $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).verdict)
 	@rumur --version
+	@echo "models at $$(git log -1 --format=%h -- model)$$(git diff --quiet HEAD -- model || echo " with local changes"), $$(date -u +"%Y-%m-%d %H:%M UTC")"
 	@cat $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).verdict)
 
 model-check-tools:
@@ -64,9 +65,10 @@ $(MODEL_DIR)/%.verdict: $(MODEL_DIR)/%
 	@rm -f $@
 	@start=$$(date +%s); ./$< > $<.log 2>&1; status=$$?; end=$$(date +%s); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .* rules fired.*/\1/p' $<.log | tail -1); \
+	rules=$$(sed -n 's/^[[:space:]]*[0-9]* states, \([0-9]*\) rules fired.*/\1/p' $<.log | tail -1); \
 	if grep -q 'No error found' $<.log && [ $$status -eq 0 ]; then got=pass; \
 	elif grep -q "$($*_EXPECT)" $<.log && [ "$($*_EXPECT)" != pass ] && [ $$status -ne 0 ]; then got="$($*_EXPECT)"; \
 	else got="failed (exit $$status)"; fi; \
-	line=$$(printf '%-14s %10s states %5s s  %s' $* "$$states" $$((end - start)) "$$got"); \
+	line=$$(printf '%-14s %10s states %10s rules %5s s  %s' $* "$$states" "$$rules" $$((end - start)) "$$got"); \
 	if [ "$$got" = "$($*_EXPECT)" ]; then echo "$$line" > $@; \
 	else echo "$$line, expected $($*_EXPECT), see $<.log" >&2; exit 1; fi

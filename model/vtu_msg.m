@@ -44,8 +44,12 @@ type
     Step: WalkStep;
     Version: Version;
     Fault: boolean;
-    PwcFill: boolean;           -- cache fill not yet ended
     TlbFill: boolean;           -- TLB fill step not yet ended
+  end;
+
+  PwcFillRegister: record
+    Pending: boolean;
+    Version: Version;
   end;
 
   L2Read: record
@@ -72,10 +76,12 @@ var
   L2: array [SlotId] of L2Read;
   Tlb: array [WayId] of TlbWay;
   Pwc: PwcWay;
+  PwcFill: PwcFillRegister;    -- one for the walker, outlives its slot
   DispatchCredits: CreditCount;
   Inv: InvPhase;
   InvCovers: boolean;
-  BFlag: boolean;
+  InvAccept: boolean;          -- inv_accept, the cycle after the transfer
+  BFlag: boolean;              -- fill_block_q
   Changed: boolean;
   Covered: boolean;
   Phase: ResetPhase;
@@ -95,6 +101,11 @@ end;
 function AnySlotBusy(): boolean;
 begin
   return exists s: SlotId do Walker[s].State != Free end;
+end;
+
+function InFlight(): boolean;
+begin
+  return AnySlotBusy() | PwcFill.Pending;
 end;
 
 function AnyEntryBusy(): boolean;
@@ -166,6 +177,12 @@ begin
   Pwc.Valid := false;
 end;
 
+procedure ClearPwcFill();
+begin
+  undefine PwcFill;
+  PwcFill.Pending := false;
+end;
+
 procedure IssueRead(s: SlotId; host: boolean);
 begin
   L2[s].Valid := true;
@@ -180,13 +197,32 @@ begin
   Walker[s].TlbFill := !Walker[s].Fault;
 end;
 
-procedure WritePwc(s: SlotId);
+-- A suppressed fill ends without a write as soon as the flag is seen, in
+-- or out of a window, because its enable falls at the walker.
+function FillCanEnd(): boolean;
+begin
+  return !FillsBlocked() | FillsSuppressed();
+end;
+
+procedure WritePwc();
 begin
   if !FillsSuppressed() then
     Pwc.Valid := true;
-    Pwc.Version := Walker[s].Version;
+    Pwc.Version := PwcFill.Version;
   end;
-  Walker[s].PwcFill := false;
+  ClearPwcFill();
+end;
+
+-- A host leaf that finds the register taken is dropped.
+procedure LoadPwcFill(version: Version);
+begin
+  if !PwcFill.Pending then
+    PwcFill.Pending := true;
+    PwcFill.Version := version;
+    if FillCanEnd() then
+      WritePwc();
+    end;
+  end;
 end;
 
 -- A fill is written as one step, because it owns its set for both cycles of
@@ -258,9 +294,11 @@ begin
   for s: SlotId do
     ClearSlot(s);
   end;
+  ClearPwcFill();
   DispatchCredits := 0;
   Inv := InvIdle;
   undefine InvCovers;
+  InvAccept := false;
   BFlag := false;
   Phase := Clearing;
 end;
@@ -384,7 +422,7 @@ end;
 
 ruleset e: EntryId; p: PageId; s: SlotId do
   rule "marked page joins walk"
-    Pvt[e].Busy & Pvt[e].State[p] = Marked & Joinable(s, p)
+    Pvt[e].Busy & Pvt[e].State[p] = Marked & Joinable(s, p) & !FillsSuppressed()
   ==>
   begin
     assert !Pvt[e].Wait[s].Valid "entry already waits on this slot";
@@ -395,7 +433,7 @@ ruleset e: EntryId; p: PageId; s: SlotId do
 
   rule "marked page starts walk"
     Pvt[e].Busy & Pvt[e].State[p] = Marked & Walker[s].State = Free & !FillsBlocked()
-    & !exists t: SlotId do Joinable(t, p) end
+    & !FillsSuppressed() & !exists t: SlotId do Joinable(t, p) end
   ==>
   begin
     assert !L2[s].Valid "free slot with a read in the L2";
@@ -404,7 +442,6 @@ ruleset e: EntryId; p: PageId; s: SlotId do
     Walker[s].Open := true;
     Walker[s].Step := PwcLookup;
     Walker[s].Fault := false;
-    Walker[s].PwcFill := false;
     Walker[s].TlbFill := false;
     Pvt[e].Wait[s].Valid := true;
     Pvt[e].Wait[s].Page := p;
@@ -447,16 +484,13 @@ ruleset s: SlotId; failed: boolean; victim: WayId do
 
     if host then
       Walker[s].Version := VersionNow();
-      Walker[s].PwcFill := true;
-      if !FillsBlocked() then
-        WritePwc(s);
-      end;
+      LoadPwcFill(Walker[s].Version);
       Walker[s].Step := GuestRead;
       IssueRead(s, false);
     else
       Walker[s].Fault := failed;
       FinishWalk(s);
-      if Walker[s].TlbFill & !FillsBlocked() then
+      if Walker[s].TlbFill & FillCanEnd() then
         WriteTlb(s, victim);
       end;
     end;
@@ -465,18 +499,16 @@ end;
 
 -- FILLS
 
-ruleset s: SlotId do
-  rule "held cache fill"
-    Walker[s].State != Free & Walker[s].PwcFill & !FillsBlocked()
-  ==>
-  begin
-    WritePwc(s);
-  end;
+rule "held cache fill"
+  PwcFill.Pending & FillCanEnd()
+==>
+begin
+  WritePwc();
 end;
 
 ruleset s: SlotId; victim: WayId do
   rule "held TLB fill"
-    Walker[s].State = Finished & Walker[s].TlbFill & !FillsBlocked()
+    Walker[s].State = Finished & Walker[s].TlbFill & FillCanEnd()
   ==>
   begin
     WriteTlb(s, victim);
@@ -485,14 +517,11 @@ end;
 
 ruleset s: SlotId do
   rule "slot frees"
-    Walker[s].State = Finished & !Walker[s].TlbFill & !Walker[s].PwcFill
+    Walker[s].State = Finished & !Walker[s].TlbFill
     & !exists e: EntryId do Pvt[e].Busy & Pvt[e].Wait[s].Valid end
   ==>
   begin
     ClearSlot(s);
-    if !AnySlotBusy() then
-      BFlag := false;
-    end;
   end;
 end;
 
@@ -533,9 +562,7 @@ begin
       Walker[s].Open := false;
     end;
   end;
-  if STEPPING_B & AnySlotBusy() then
-    BFlag := true;
-  end;
+  InvAccept := STEPPING_B;
   if InvCovers then
     Covered := true;
   end;
@@ -543,7 +570,7 @@ begin
 end;
 
 rule "sweep"
-  Inv = InvWindow & forall e: EntryId do !Pvt[e].Busy | Pvt[e].FirstIssued end
+  Inv = InvWindow & !InvAccept & forall e: EntryId do !Pvt[e].Busy | Pvt[e].FirstIssued end
 ==>
 begin
   for w: WayId do
@@ -552,6 +579,26 @@ begin
   ClearPwc();
   Inv := InvIdle;
   undefine InvCovers;
+end;
+
+-- FILL SUPPRESSION
+
+-- The flag is taken from the walks in flight a cycle after the transfer, so
+-- a walk that ends in that cycle leaves it clear. A later invalidation that
+-- finds nothing in flight clears it.
+rule "invalidation accepted"
+  InvAccept
+==>
+begin
+  BFlag := InFlight();
+  InvAccept := false;
+end;
+
+rule "fill suppression clears"
+  BFlag & !InFlight()
+==>
+begin
+  BFlag := false;
 end;
 
 -- TABLE CHANGE
@@ -602,14 +649,19 @@ invariant "read outstanding only while walking"
 invariant "credits equal freed entries"
   Phase = Running -> DispatchCredits + BusyEntries() = ENTRIES;
 
-invariant "B flag clear when no slot is busy"
-  !AnySlotBusy() -> !BFlag;
+-- With no walk open, every walk in flight under the flag began before it,
+-- so the flag lasts no longer than the walks of its invalidation.
+invariant "no open walk while fills are suppressed"
+  BFlag -> forall s: SlotId do Walker[s].State = Walking -> !Walker[s].Open end;
 
 -- DEADLOCK
 
 liveness "all work drains"
   Phase = Running & !AnyEntryBusy() & !AnySlotBusy()
   & Inv = InvIdle;
+
+liveness "fill suppression clears"
+  !BFlag;
 
 -- REACHED
 
@@ -629,3 +681,20 @@ cover "two walks of one page"
 cover "op after invalidation waits on a walk"
   exists e: EntryId do Pvt[e].Busy & Pvt[e].AfterInv
     & exists s: SlotId do Pvt[e].Wait[s].Valid end end;
+
+cover "cache fill waits with every slot free"
+  PwcFill.Pending & !AnySlotBusy();
+
+cover "flag set by a waiting cache fill alone"
+  !STEPPING_B | BFlag & PwcFill.Pending & !AnySlotBusy();
+
+cover "miss waits on the flag after the sweep"
+  !STEPPING_B | BFlag & Inv = InvIdle & exists s: SlotId do Walker[s].State = Free end
+  & exists e: EntryId do exists p: PageId do Pvt[e].Busy & Pvt[e].State[p] = Marked end end;
+
+cover "every slot busy as the flag sets"
+  !STEPPING_B | InvAccept & forall s: SlotId do Walker[s].State != Free end;
+
+cover "result delivered after its fill was dropped"
+  !STEPPING_B | BFlag & exists s: SlotId do Walker[s].State = Finished & !Walker[s].TlbFill
+  & !Walker[s].Fault & exists e: EntryId do Pvt[e].Busy & Pvt[e].Wait[s].Valid end end;

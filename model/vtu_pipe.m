@@ -116,7 +116,8 @@ var
   Window: boolean;
   SweepIssued: SweepCount;
   SweepDone: SweepCount;
-  BFlag: boolean;
+  InvAccept: boolean;          -- inv_accept register
+  BFlag: boolean;              -- fill_block_q
   CtxValid: boolean;           -- ctx_valid pin
   CtxPending: boolean;         -- ctx_valid register
   CtxReady: boolean;
@@ -258,6 +259,7 @@ begin
   Window := false;
   SweepIssued := 0;
   SweepDone := 0;
+  InvAccept := false;
   BFlag := false;
   CtxValid := false;
   CtxPending := false;
@@ -372,7 +374,8 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
       newEntry: EntryId;
       invTransfer: boolean;
       ctxTransfer: boolean;
-      slotsBusyBefore: boolean;
+      inFlight: boolean;
+      suppressed: boolean;
       freed: CreditCount;
       mrgBeat: Beat;
       mrgBeatValid: boolean;
@@ -397,7 +400,8 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
     accept := shape != 0 & ReqReady;
     invTransfer := InvValid & InvReady;
     ctxTransfer := CtxValid & CtxReady;
-    slotsBusyBefore := AnySlotBusy();
+    inFlight := AnySlotBusy();
+    suppressed := STEPPING_B & BFlag;
     freed := 0;
     if accept then
       assert FreeEntry() "credit without a free entry";
@@ -439,7 +443,7 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
             picked := true;
             joined := false;
             for s: SlotId do
-              if !joined & Walker[s].State = Walking then
+              if !joined & !suppressed & Walker[s].State = Walking then
                 if Walker[s].Open & Walker[s].Page = p & Walker[s].Context = Pvt[e].Context then
                   joined := true;
                   Pvt[e].Wait[s] := true;
@@ -447,7 +451,7 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
                 end;
               end;
             end;
-            if !joined & !Window & !invTransfer then
+            if !joined & !Window & !invTransfer & !suppressed then
               for s: SlotId do
                 if !joined & Walker[s].State = Free then
                   joined := true;
@@ -568,6 +572,7 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
       end;
     elsif Cmp.Kind = FillWrite then
       assert !Window "fill written in an invalidation window";
+      assert !suppressed "fill written while fills are suppressed";
       Tlb[Walker[Cmp.Slot].Page].Valid := true;
       Tlb[Walker[Cmp.Slot].Page].Context := Walker[Cmp.Slot].Context;
       Walker[Cmp.Slot].FillPending := false;
@@ -687,9 +692,6 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
           Walker[s].Open := false;
         end;
       end;
-      if STEPPING_B & slotsBusyBefore then
-        BFlag := true;
-      end;
       Window := true;
       InvValid := false;
     end;
@@ -700,16 +702,20 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
     end;
 
     -- FILL REQUEST
-    if Fill = FillIdle & !Window then
+    -- A suppressed fill ends at once, in a window too, because its enable
+    -- falls at the walker and the fill step does not wait for a gap.
+    if suppressed then
+      for s: SlotId do
+        if Walker[s].State = Finished then
+          Walker[s].FillPending := false;
+        end;
+      end;
+    elsif Fill = FillIdle & !Window then
       for s: SlotId do
         if Fill = FillIdle & Walker[s].State = Finished then
           if Walker[s].FillPending then
-            if STEPPING_B & BFlag then
-              Walker[s].FillPending := false;
-            else
-              Fill := Drop1;
-              FillSlot := s;
-            end;
+            Fill := Drop1;
+            FillSlot := s;
           end;
         end;
       end;
@@ -721,9 +727,10 @@ ruleset shape: OpShape; xlatReady: boolean; response: SlotChoice do
         ClearSlot(s);
       end;
     end;
-    if !AnySlotBusy() then
-      BFlag := false;
-    end;
+
+    -- FILL SUPPRESSION
+    BFlag := STEPPING_B & inFlight & (InvAccept | BFlag);
+    InvAccept := STEPPING_B & invTransfer;
 
     -- CREDITS
     Credits := Credits + CreditOut;
@@ -773,14 +780,20 @@ invariant "credits equal freed entries"
 invariant "ready only after the clearing sweep"
   ReqReady | InvReady | CtxReady -> Phase = Running;
 
-invariant "B flag clear when no slot is busy"
-  !AnySlotBusy() -> !BFlag;
+invariant "no open walk while fills are suppressed"
+  BFlag -> forall s: SlotId do Walker[s].State = Walking -> !Walker[s].Open end;
+
+invariant "no fill gap while fills are suppressed"
+  BFlag -> Fill = FillIdle;
 
 -- DEADLOCK
 
 liveness "all work drains"
   ResetTaken & Phase = Running & !AnyEntryBusy() & !AnySlotBusy()
   & !InvValid & !InvPending & !Window & !CtxValid & !CtxPending;
+
+liveness "fill suppression clears"
+  !BFlag;
 
 -- REACHED
 
@@ -798,3 +811,17 @@ cover "sweep step in GEN while an op is parked"
 
 cover "context change waits on a walk"
   !CONTEXT_CHANGES | CtxPending & AnySlotBusy();
+
+cover "miss waits on the flag after the sweep"
+  !STEPPING_B | BFlag & !Window & exists s: SlotId do Walker[s].State = Free end
+  & exists e: EntryId do exists p: PageId do Pvt[e].Busy & Pvt[e].State[p] = Marked end end;
+
+cover "every slot busy as the flag sets"
+  !STEPPING_B | InvAccept & forall s: SlotId do Walker[s].State != Free end;
+
+cover "result waits for the port after its fill was dropped"
+  !STEPPING_B | BFlag & exists s: SlotId do Walker[s].State = Finished & !Walker[s].FillPending
+  & HasWaiter(s) end;
+
+cover "flag set with every slot free"
+  !STEPPING_B | BFlag & !AnySlotBusy();
