@@ -141,23 +141,98 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
-# HAND-OFF VIEWS: abstract, timing models at both corners, parasitics,
-# netlist and mode constraints
-VIEWS_DIR = $(BUILD)/views
+# HAND-OFF VIEWS: make views STEPPING=a|b
+# The views are cut from the routed layout as it stands. They never rebuild it,
+# except on the way to a whole sign-off, which compares A's views with the
+# committed ones.
+STEPPING ?= a
+VIEWS_SOURCE = $(if $(filter b,$(STEPPING)),$(BUILD)/flow_b,$(FLOW_BUILD))
+VIEWS_DIR = $(BUILD)/views/$(STEPPING)
 VIEWS_SDC = $(VIEWS_DIR)/func_no_driver.sdc
-VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
+VIEWS_COMMITTED = views/$(STEPPING)
+VIEWS_REFERENCE_LEF = views/a/$(DESIGN_TOP).lef
+VIEW_THREADS = 4
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_SDC=$(VIEWS_SDC) \
+	VIEWS_TARGET="make views STEPPING=$(STEPPING)"
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+SMALL_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib $(DESIGN_TOP)_func.sdc \
+	$(DESIGN_TOP)_shift.sdc $(if $(filter b,$(STEPPING)),base_xor.csv)
 
-views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-	@mkdir -p $(VIEWS_DIR) $(FLOW_BUILD)/logs
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_SDC)
-	$(call run_stage,views_lef,VIEW=lef $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
-	$(call run_stage,views_ss,VIEW=ss $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
-	$(call run_stage,views_ff,VIEW=ff $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
-	cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
-	cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef
-	cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef
-	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	@ls -l $(VIEWS_DIR)
+define run_view
+	@echo "views $(STEPPING) $(1): log in $(VIEWS_DIR)/logs/$(1).log"
+	@VIEW=$(1) $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || \
+		{ tail -40 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: views-update views-fault
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+views: final
+endif
+signoff: final views
+
+# The layout sessions run at 4 threads, which changes none of the views. The
+# setting is private, so that it never reaches the flow's own stages.
+views: private THREADS = $(VIEW_THREADS)
+views:
+	@case "$(STEPPING)" in a|b) ;; *) echo "views: STEPPING must be a or b"; exit 1;; esac
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+		test -f $(VIEWS_SOURCE)/$$file || { echo "views: no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
+	done
+	@test "$$(grep -c '^DensityModel' $(EXTRACTION_RULES))" = 1 || \
+		{ echo "views: the extraction rules hold more than one corner; the fast SPEF needs its own extraction"; exit 1; }
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	grep -v '^ *set_driving_cell' $(FLOW_SDC) > $(VIEWS_SDC)
+	$(call run_view,lef)
+	$(call run_view,ss)
+	$(call run_view,ff)
+	$(call run_view,func)
+	$(call run_view,shift)
+	cp $(VIEWS_SOURCE)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(VIEWS_SOURCE)/final.def $(VIEWS_DIR)/$(DESIGN_TOP).def
+	cp $(VIEWS_SOURCE)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef
+	cp $(VIEWS_SOURCE)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef
+	cp $(VIEWS_SOURCE)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	python3 scripts/check_views.py def $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_SOURCE)/final.def
+	python3 scripts/check_views.py corners $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib
+ifeq ($(STEPPING),b)
+	python3 scripts/check_views.py lef $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	$(MAKE) --no-print-directory xor
+	cp $(XOR_RESULT) $(VIEWS_DIR)/base_xor.csv
+endif
+	python3 scripts/views_manifest.py --target "make views STEPPING=$(STEPPING)" \
+		$(VIEWS_DIR) $(addprefix $(VIEWS_DIR)/,$(SMALL_VIEWS) $(DESIGN_TOP).v $(DESIGN_TOP).def \
+		$(DESIGN_TOP)_ss.spef $(DESIGN_TOP)_ff.spef $(DESIGN_TOP).gds) > $(VIEWS_DIR)/MANIFEST.txt
+	@cat $(VIEWS_DIR)/MANIFEST.txt
+
+# The small views and the manifest are kept in git.
+views-update:
+	@test -f $(VIEWS_DIR)/MANIFEST.txt || { echo "views-update: run make views STEPPING=$(STEPPING) first"; exit 1; }
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(SMALL_VIEWS) MANIFEST.txt) $(VIEWS_COMMITTED)/
+
+# The comparison of the two abstracts, and that of an abstract with its DEF,
+# must fail on a bad LEF: a pin moved up one M4 track (0.048 um), a pin left
+# out, and a block 0.054 um wider.
+VIEWS_FAULTS = $(BUILD)/views/faults
+views-fault:
+	@mkdir -p $(VIEWS_FAULTS)
+	awk '/^  PIN req_valid$$/ { pin = 1 } pin && !moved && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; $$0 = "        " $$0; moved = 1 } 1' \
+		$(VIEWS_REFERENCE_LEF) > $(VIEWS_FAULTS)/moved_pin.lef
+	awk '/^  PIN scan_en$$/ { skip = 1 } !skip; /^  END scan_en$$/ { skip = 0 }' \
+		$(VIEWS_REFERENCE_LEF) > $(VIEWS_FAULTS)/missing_pin.lef
+	awk '$$1 == "SIZE" { $$2 += 0.054; $$0 = "  " $$0 } 1' $(VIEWS_REFERENCE_LEF) > $(VIEWS_FAULTS)/wider.lef
+	@for fault in moved_pin:req_valid missing_pin:scan_en wider:size; do \
+		name=$${fault%%:*}; item=$${fault##*:}; \
+		for against in lef:$(VIEWS_REFERENCE_LEF) def:$(FLOW_BUILD)/final.def; do \
+			mode=$${against%%:*}; log=$(VIEWS_FAULTS)/$${name}_$$mode.log; \
+			if [ $$mode = lef ]; then inputs="$${against#*:} $(VIEWS_FAULTS)/$$name.lef"; \
+			else inputs="$(VIEWS_FAULTS)/$$name.lef $${against#*:}"; fi; \
+			if python3 scripts/check_views.py $$mode $$inputs > $$log 2>&1; then \
+				echo "check_views $$mode passed the $$name fault"; exit 1; fi; \
+			grep "^FAIL .*$$item" $$log || { echo "check_views $$mode failed $$name, but not on $$item"; exit 1; }; \
+		done; \
+	done
+	@echo "both comparisons of the abstract fail on all three faults"
 
 # CHECKS
 early: $(FLOW_BUILD)/place.odb
