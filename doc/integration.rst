@@ -176,3 +176,115 @@ Bring-up
 * The B stepping suppresses the fills of the walks in flight when an invalidation transfers. Their results still reach the ops that wait on them, and no new walk starts until they have ended. Misses after an invalidation can therefore wait longer in B than in A.
 * The B stepping adds ``CTRL`` bit 7 (``PWC_MISS``), which makes every partial-walk cache lookup miss, so that every walk reads the host tables. In the A stepping the bit reads 0 and a write to it has no effect.
 * Software tells the steppings apart by writing ``CTRL`` bit 7 with 1 and reading it back: B reads 1 and A reads 0. The write should be made while nothing depends on the partial-walk cache, or the bit cleared again afterwards.
+
+Hand-off views
+--------------
+
+The views of a stepping are cut from its routed layout by ``make views STEPPING=a`` (from ``build/flow``) or ``make views STEPPING=b`` (from ``build/flow_b``), into ``build/views/a`` or ``build/views/b``. The target reads the layout as it stands and never rebuilds it, so a missing layout file stops it. Only ``make signoff`` builds the layout first, because the sign-off compares A's views with the committed ones. For A the target takes about 20 s. The layout tool runs at 4 threads, and runs at 2 and 4 threads gave identical files. ``make views-update STEPPING=a`` then copies the small views and the manifest into ``views/a`` for commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 36 18
+
+   * - view
+     - file
+     - contents
+     - in git
+   * - abstract
+     - ``pigfish_vtu.lef``
+     - size, pins and an obstruction on every layer in use, with the notch left open
+     - yes
+   * - timing models
+     - ``pigfish_vtu_ss.lib``, ``pigfish_vtu_ff.lib``
+     - interface timing at SS and FF, in ps and fF
+     - yes
+   * - mode constraints
+     - ``pigfish_vtu_func.sdc``, ``pigfish_vtu_shift.sdc``
+     - the functional and scan shift constraints, as signed off
+     - yes
+   * - manifest
+     - ``MANIFEST.txt``
+     - size and sha256 of every view, the large ones included
+     - yes
+   * - base-layer XOR (B only)
+     - ``base_xor.csv``
+     - differing polygons on each layer below M1, B against A
+     - yes
+   * - netlist
+     - ``pigfish_vtu.v``
+     - routed netlist without taps and fillers
+     - no
+   * - parasitics
+     - ``pigfish_vtu_ss.spef``, ``pigfish_vtu_ff.spef``
+     - extracted RC of the routed layout
+     - no
+   * - layout
+     - ``pigfish_vtu.gds``, ``pigfish_vtu.def``
+     - the signed-off GDS and DEF
+     - no
+
+Every committed view starts with a comment that names the make target and script that wrote it.
+
+How the views are made and read:
+
+* The LEF is read after the kit's technology LEF. Signal pins are on M4 and M5 at the edges of the L. The supply pins carry the grid's shapes on M1, M2, M5, M6, M8 and M9. Each full-die obstruction is cut into two rectangles, so that the load-store queue can use the notch on every layer.
+* Each timing model is written in a session of its own, with one corner's libraries loaded. With both loaded, the fast model would take the slow clock-to-output and hide hold misses at the top. The models are written from ``constraints/func.sdc`` without its ``set_driving_cell`` lines, because the model would count the driver into every input arc. The top sets its own drivers.
+* Arcs are measured from the clock ports, so clock-to-output includes the tree's insertion delay and setup can be negative. Early times are in the timing groups that carry an ``sdf_cond``. The models leave out exceptions with ``-to``, which are the bounds and hold exemptions between ``clk`` and ``pclk``, so they are conservative there.
+* The mode SDCs are ``constraints/func.sdc`` and ``constraints/shift.sdc`` read on this layout, one mode per session, and written out with the reference pins that place each port budget at the mean clock arrival. They keep the drivers and loads and need none of the project's helper scripts. Times are in ps. They are meant for timing the block on its own from the netlist and SPEF.
+* The kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction. The target stops if the rules ever hold more than one corner, since the fast SPEF would then need its own extraction.
+* The netlist links with the kit's LVT and SLVT libraries and the two SRAM views, with ``pigfish_vtu`` as top.
+
+Checks
+~~~~~~
+
+The target fails unless all of the following hold:
+
+* The LEF equals the layout's DEF in size, and in the name, direction and use of every pin. Signal pins must match shape for shape. The abstract draws supply pins from the grid's wires, so only their names and use are compared.
+* At the fast corner, every clock-to-output arc is faster than at the slow one, and the worst setup of each clock is lower.
+* For B, the LEF equals the committed A LEF in size, header, every pin with its shapes and every obstruction, and the base-layer XOR against A is empty on every layer (``make xor``, described in the own checks note, *Pigfish-VTU own checks*, section "Base-layer XOR").
+
+The sign-off configuration holds ``[[rebuilt]]`` entries for the LEF, the two Liberty files and the two SDC files of ``views/a``, which must equal those in ``build/views/a`` (Liberty within 1% or 0.5 ps). The manifest is not among them, because the GDS carries a time stamp and would differ after the layout is rebuilt.
+
+``make views-fault`` writes three bad copies of the committed A LEF: a pin moved up one M4 track (``req_valid``, 0.048 um), a pin left out (``scan_en``) and a block 0.054 um wider. Both the comparison with A and the comparison with the DEF fail each copy on the item that was changed. The ``rebuilt`` check was also run with the moved pin in ``views/a`` and one Liberty value raised by 10 ps, and failed on both files (3 of 5 items passed).
+
+A views
+~~~~~~~
+
+The A views come from the signed-off layout. The LEF is 264.384 by 190.08 um with 765 pins, 763 of them signal pins, and equals the DEF. The worst arcs of the timing models, at the least input slew and output load, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - arc
+     - ports
+     - SS (ps)
+     - FF (ps)
+   * - clock-to-output, ``clk``
+     - ``req_ready``
+     - 516.6
+     - 283.2
+   * - clock-to-output, ``clk``
+     - ``xlat_*`` (233 pins)
+     - 486.0
+     - 268.5
+   * - clock-to-output, ``clk``
+     - ``l2_*`` (50 pins)
+     - 449.9
+     - 250.9
+   * - clock-to-output, ``pclk``
+     - ``apb_*`` (34 pins)
+     - 210.8
+     - 117.6
+   * - setup, ``clk``
+     - ``xlat_ready``
+     - 139.0
+     - 60.1
+   * - setup, ``pclk``
+     - ``apb_paddr[11]``
+     - 19.3
+     - 5.0
+
+The FF values are 0.55 to 0.57 of the SS values on every clock-to-output arc.
+
+The B views have not been made, because the B layout has not been built yet. Once it is, ``make views STEPPING=b`` and ``make views-update STEPPING=b`` give ``views/b``, and B's sign-off configuration takes the same ``[[rebuilt]]`` entries for ``views/b`` with one more for ``base_xor.csv``. The thread count of the flow (8) was not tried for the views, and the models were checked for plausibility only, not against a flat timing run at the top.

@@ -67,3 +67,18 @@ reason = "CTRL is held while its request is high, because a CTRL write waits for
 scheme = "qualified"
 from = ["u_regs.held_hits_q", "u_regs.held_misses_q", "u_regs.held_walks_q", "u_regs.held_faults_q"]
 reason = "counter snapshot held in the core while the acknowledge is high; the APB copy loads on the synchronized acknowledge"
+
+# HAND-OFF VIEWS
+# make views STEPPING=a writes them; make views-update STEPPING=a copies them
+# into views/a.
+[[rebuilt]]
+committed = "views/a/pigfish_vtu.lef"
+built = "build/views/a/pigfish_vtu.lef"
+
+[[rebuilt]]
+committed = "views/a/pigfish_vtu_*.lib"
+built = "build/views/a/pigfish_vtu_*.lib"
+
+[[rebuilt]]
+committed = "views/a/pigfish_vtu_*.sdc"
+built = "build/views/a/pigfish_vtu_*.sdc"
