@@ -26,3 +26,38 @@ rtl-b: $(B_RTL_FILES)
 
 function-b: rtl-b
 	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_b
+
+# METAL-ONLY RESPIN
+# The B layout is A's routed database with spares rewired as the rewiring file
+# says. The dry run writes only the rewired netlist.
+FLOW_B = $(BUILD)/flow_b
+B_REWIRE = eco/rewire_b.tcl
+RESPIN_ENV = FLOW_BUILD=$(FLOW_B) START_DB=$(FLOW_BUILD)/final.odb CLOCK_TREE_BUILT=1 REWIRE=$(B_REWIRE)
+
+.PHONY: synth-b respin-netlist respin final-b
+
+synth-b: rtl-b
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(FLOW_B) RTL_FILES="$(B_RTL_FILES)"
+
+respin-netlist: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_B)
+	$(call run_stage,respin_netlist,$(RESPIN_ENV) NETLIST_ONLY=1 $(LAYOUT) flow/respin.tcl)
+
+$(FLOW_B)/respin.sums: flow-force | $(FLOW_BUILD)/final.odb
+	$(call input_sums,$(FLOW_BUILD)/final.def $(B_REWIRE) flow/respin.tcl flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC) tools/tools.mk,$(LAYOUT_SETTINGS))
+
+$(FLOW_B)/final.odb: $(FLOW_B)/respin.sums
+	$(call run_stage,respin,$(RESPIN_ENV) $(LAYOUT) flow/respin.tcl)
+
+$(FLOW_B)/final.gds: $(FLOW_B)/final.odb flow/gds.py
+	$(call run_stage,gds_b,$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --empty 'fakeram7_.*' --top $(DESIGN_TOP) \
+		$(FLOW_B)/final.def $(FLOW_B)/final.gds.partial)
+	@mv $(FLOW_B)/final.gds.partial $@
+
+respin final-b: $(FLOW_B)/final.odb $(FLOW_B)/final.gds
+
+# A Tcl script (SCRIPT) run on a layout's database (DB) with the flow's setup.
+.PHONY: layout-script
+layout-script:
+	START_DB=$(DB) CLOCK_TREE_BUILT=1 $(LAYOUT) $(SCRIPT)
