@@ -161,8 +161,8 @@ These items were left after the A stepping passed sign-off in run 011. An item m
      - An answer for each survivor, a new test or a reason why none can catch it, is still to be written in *Pigfish-VTU own checks*.
      - open
    * - protocol-model cases
-     - *Pigfish-VTU protocol model* names eleven bench tests for its counterexamples and covers. The bench has two of them by name, and the others are not yet matched to its directed cases.
-     - A table of each model case against the directed test that covers it, in *Pigfish-VTU protocol model*.
+     - *Pigfish-VTU protocol model* (Counterexamples and bench tests) lists 16 bench tests for its counterexamples and covers, each with the stepping it checks. The committed bench has two of them by name.
+     - Each listed test becomes a directed case of the bench, run on the stepping that the table gives.
      - open
    * - hold margin
      - Run 011 leaves +7.6 ps of hold slack at FF. A flat timing run of the top reads hold inside a block 4 to 6 ps worse than the block alone, which leaves as little as 1.6 ps, and the B rewiring can take more.
@@ -193,16 +193,16 @@ These are the cases of the B patch (fill suppression and ``PWC_MISS``) that the 
    * - writes gated at their source
      - The TLB fill enable feeds both the fill request and the end of the fill step. A flag that gated only the request at the bank would leave the fill step waiting for an acknowledge that never comes, and the slot would never free. A flag that ended the step but left the request would still write the fill.
      - The flag gates the TLB and cache fill enables themselves. A suppressed TLB fill and a suppressed cache fill each end their fill step at once, without a write.
-     - ``msg_b`` and ``pipe_b`` (pass, suppressed fills at model level). Bench run of ``invalidate`` on B: open
+     - ``msg_b`` and ``pipe_b`` with the models of 328fb22 (pass), and the B runs with the gating of TLB fills, of cache fills or of the fill gap taken out (each fails). Bench run on B: open
    * - a flag that must clear
      - Had the flag held walks through the walker's hold input, which also stops cache lookups, the walks in flight would stop at their next lookup, no slot would free and the flag would never clear.
      - The flag holds walk allocation only. Lookups go on, and the flag clears in the first cycle with no walk in flight.
-     - open (the recorded ``msg_b`` run does not hold allocation under the flag)
+     - ``msg_b`` and ``pipe_b`` with the models of 328fb22 (pass, the flag can always clear, and fails with its clearing taken out). Bench run on B: open
    * - shift hold of the new crossing
      - In shift, ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is shorter (114 to 116 ps against 242 to 259 ps at the ``clk`` port registers at SS). The new path from ``CTRL`` bit 7 to its core shadow bit is launched early and can fail hold.
      - The path takes its hold delay from spare buffers or from the route. No new cell is added.
      - B respin run record, open
    * - functions and spares in the netlist
      - The respin must build both functions from spare cells alone and leave the rest of the netlist as A has it.
-     - Fill suppression takes one flop and about 10 gates, ``PWC_MISS`` one flop in each domain and about 6 gates. The counts of cells used and spares left follow from the respin.
+     - Fill suppression takes one flop and about 10 gates, ``PWC_MISS`` one flop in each domain and about 6 gates. The rewiring maps the patch onto 36 placed spare cells of A. The counts of cells used and spares left in the routed netlist follow from the respin.
      - B respin run record, open
