@@ -70,7 +70,7 @@ The block has no cell, wire or grid in the notch. Its abstract blocks every laye
 Supply
 ~~~~~~
 
-The supply pins are the straps of the M8 and M9 mesh, 1.6 um wide, a VDD and a VSS strap every 10.8 um.
+The chip connects to the block's supply at the straps of the M8 and M9 mesh, 1.6 um wide, a VDD and a VSS strap every 10.8 um. The supply pins of the abstract also carry the grid's shapes on lower layers, which are not meant for connection.
 
 .. list-table:: Supply straps
    :header-rows: 1
