@@ -12,6 +12,7 @@ BUILD ?= build
 -include tools/sim.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include tools/respin.mk
 -include scripts/xor.mk
 
 SIGNOFF_CONFIG := signoff/pigfish_vtu.toml
