@@ -30,21 +30,22 @@ function-b: rtl-b
 # METAL-ONLY RESPIN
 # The B layout is A's routed database with spares rewired as the rewiring file
 # says. The dry run writes only the rewired netlist.
+FLOW_A = $(BUILD)/flow
 FLOW_B = $(BUILD)/flow_b
 B_REWIRE = eco/rewire_b.tcl
-RESPIN_ENV = FLOW_BUILD=$(FLOW_B) START_DB=$(FLOW_BUILD)/final.odb CLOCK_TREE_BUILT=1 REWIRE=$(B_REWIRE)
+RESPIN_ENV = FLOW_BUILD=$(FLOW_B) START_DB=$(FLOW_A)/final.odb CLOCK_TREE_BUILT=1 REWIRE=$(B_REWIRE)
 
 .PHONY: synth-b respin-netlist respin final-b
 
 synth-b: rtl-b
 	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(FLOW_B) RTL_FILES="$(B_RTL_FILES)"
 
-respin-netlist: $(FLOW_BUILD)/final.odb
+respin-netlist: $(FLOW_A)/final.odb
 	@mkdir -p $(FLOW_B)
 	$(call run_stage,respin_netlist,$(RESPIN_ENV) NETLIST_ONLY=1 $(LAYOUT) flow/respin.tcl)
 
-$(FLOW_B)/respin.sums: flow-force | $(FLOW_BUILD)/final.odb
-	$(call input_sums,$(FLOW_BUILD)/final.def $(B_REWIRE) flow/respin.tcl flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC) tools/tools.mk,$(LAYOUT_SETTINGS))
+$(FLOW_B)/respin.sums: flow-force | $(FLOW_A)/final.odb
+	$(call input_sums,$(FLOW_A)/final.def $(B_REWIRE) flow/respin.tcl flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC) tools/tools.mk,$(LAYOUT_SETTINGS))
 
 $(FLOW_B)/final.odb: $(FLOW_B)/respin.sums
 	$(call run_stage,respin,$(RESPIN_ENV) $(LAYOUT) flow/respin.tcl)
@@ -61,3 +62,4 @@ respin final-b: $(FLOW_B)/final.odb $(FLOW_B)/final.gds
 .PHONY: layout-script
 layout-script:
 	START_DB=$(DB) CLOCK_TREE_BUILT=1 $(LAYOUT) $(SCRIPT)
+

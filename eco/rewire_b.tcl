@@ -2,6 +2,7 @@
 # pins of a placed spare to nets, or moves a pin of the A netlist to another
 # net. A register is named by its instance and stands for the net on its QN
 # pin, which holds the complement of the register. Nets named eco_* are new.
+# A used spare flop keeps its name, and 'holds' names the RTL register it takes.
 # A net of the A netlist that is named here is checked against the cell that
 # drives it, so a rebuilt A database with other names stops the respin.
 
@@ -14,6 +15,7 @@ driver _019613_ AND3x2_ASAP7_75t_L
 register fill_pending_n {u_walker.pwc_fill_pending_q$_SDFFE_PP0P_}
 register inv_accept_n {u_splitter.inv_accept$_SDFF_PP0_}
 register fill_block_n spare_walker_flop_0
+holds spare_walker_flop_0 {u_walker.fill_block_q$_DFF_P_}
 spare spare_58_nand2x1_1 {A _027955_ B _027954_ Y eco_slots_busy_a}
 spare spare_57_nand2x1_1 {A _019613_ B fill_pending_n Y eco_slots_busy_b}
 spare spare_58_nor2x1_2 {A eco_slots_busy_a B eco_slots_busy_b Y eco_walk_idle}
@@ -58,6 +60,7 @@ move _075016_/C eco_cache_fill_offered_n
 # Every functional load of the hit register moves to its gated complement.
 register pwc_hit_n {u_pwc.pwc_rsp_hit$_SDFF_PP0_}
 register shadow_pwc_miss_n spare_shadow_flop_0
+holds spare_shadow_flop_0 {u_regs.shadow_pwc_miss_q$_SDFFE_PP0P_}
 spare spare_41_invx1_7 {A shadow_pwc_miss_n Y eco_pwc_miss}
 spare spare_41_ao22x1_13 {A1 pwc_hit_n A2 pwc_hit_n B1 eco_pwc_miss B2 eco_pwc_miss Y eco_pwc_hit_n}
 move_loads pwc_hit_n eco_pwc_hit_n
@@ -68,6 +71,7 @@ move_loads pwc_hit_n eco_pwc_hit_n
 driver _031414_ INVx1_ASAP7_75t_L
 driver net1085 INVx5_ASAP7_75t_L
 register ctrl_pwc_miss_n spare_apb_flop_0
+holds spare_apb_flop_0 {u_regs.ctrl_pwc_miss_q$_DFFE_PP_}
 spare spare_71_nand2x1_0 {A _031414_ B net1085 Y eco_ctrl_keep}
 # The port reaches the flop without an input register, so two XOR gates with
 # B on their tie, and an inverter pair, give it the hold delay of the others.

@@ -100,6 +100,15 @@ proc spare {inst_name connections} {
     }
 }
 
+# A spare flop that takes an RTL register keeps its own name; the line is
+# read by the equivalence step, which pairs the two by it.
+proc holds {inst_name register} {
+    if {![string match spare_*flop* $inst_name]} {
+        error "respin: $inst_name is not a spare flop"
+    }
+    find_inst $inst_name
+}
+
 proc move {pin_path net_name} {
     set split [string last / $pin_path]
     set inst [find_inst [string range $pin_path 0 [expr {$split - 1}]]]

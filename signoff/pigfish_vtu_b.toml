@@ -3,12 +3,13 @@ design = "design_b.json"
 patience = 3
 
 # METAL-ONLY RESPIN
-# The B layout is the A layout with spare cells rewired in metal. Only the
-# signal layers that the rewiring reroutes may change.
+# The B layout is the A layout with spare cells rewired in metal. The rewired
+# nets are routed again on M1 to M7 and their vias V1 to V6, which may change.
+# V7 and the supply layers M8, V8 and M9 are held as they are.
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [files]
 synth = "build/flow_b/synth/pigfish_vtu.v"
@@ -68,8 +69,8 @@ reason = "acknowledges of the two handshakes and the core's request to resend CT
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ctrl_count_en_q", "u_regs.ctrl_fill_dis_q", "u_regs.ctrl_pwc_miss_q"]
-reason = "CTRL is held while its request is high, because a CTRL write waits for the handshake; the shadow loads on the synchronized request"
+from = ["u_regs.ctrl_count_en_q", "u_regs.ctrl_fill_dis_q", "spare_apb_flop_0"]
+reason = "CTRL is held while its request is high, because a CTRL write waits for the handshake; the shadow loads on the synchronized request. CTRL bit 7 is the spare flop spare_apb_flop_0, which the respin rewires"
 
 [[crossing]]
 scheme = "qualified"
