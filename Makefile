@@ -21,16 +21,22 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help test function signoff
 help:
-	@echo "targets: test function bench model synth floorplan place cts route final early check-floorplan signoff"
+	@echo "targets: test function function-b bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor views early check-floorplan signoff"
 
 # CI STEPS
+# The B steps follow A's route: A's final layout, the respin, its equivalence
+# check and the base-layer XOR.
 test:
-	scripts/ci_steps.sh function flow-ci equivalence early check-floorplan
+	scripts/ci_steps.sh function function-b flow-ci equivalence early check-floorplan final equivalence-b xor
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 
 # WHOLE SIGN-OFF
-signoff: final
+# Both steppings, then the own checks and the XOR of their base layers.
+signoff: final final-b
+	$(MAKE) --no-print-directory views STEPPING=b
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory xor

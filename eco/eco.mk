@@ -49,6 +49,7 @@ $(FLOW_B)/respin.sums: flow-force | $(FLOW_A)/final.odb
 
 $(FLOW_B)/final.odb: $(FLOW_B)/respin.sums
 	$(call run_stage,respin,$(RESPIN_ENV) $(LAYOUT) flow/respin.tcl)
+	$(call run_stage,respin_report,FLOW_BUILD=$(FLOW_B) START_DB=$(FLOW_B)/final.odb CLOCK_TREE_BUILT=1 $(LAYOUT) flow/respin_report.tcl)
 
 $(FLOW_B)/final.gds: $(FLOW_B)/final.odb flow/gds.py
 	$(call run_stage,gds_b,$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
