@@ -76,3 +76,20 @@ reason = "CTRL is held while its request is high, because a CTRL write waits for
 scheme = "qualified"
 from = ["u_regs.held_hits_q", "u_regs.held_misses_q", "u_regs.held_walks_q", "u_regs.held_faults_q"]
 reason = "counter snapshot held in the core while the acknowledge is high; the APB copy loads on the synchronized acknowledge"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/b/pigfish_vtu.lef"
+built = "build/views/b/pigfish_vtu.lef"
+
+[[rebuilt]]
+committed = "views/b/pigfish_vtu_*.lib"
+built = "build/views/b/pigfish_vtu_*.lib"
+
+[[rebuilt]]
+committed = "views/b/pigfish_vtu_*.sdc"
+built = "build/views/b/pigfish_vtu_*.sdc"
+
+[[rebuilt]]
+committed = "views/b/base_xor.csv"
+built = "build/views/b/base_xor.csv"
