@@ -294,4 +294,39 @@ Test and spares
 B stepping
 ----------
 
-Both changes are made with spares and metal only: the fill-suppression flag (one flop and about 10 gates on the fill write enables and the walk allocation) and ``CTRL`` bit 7, which forces cache misses (one flop in each domain and about 6 gates). Their RTL is a patch in ``eco/`` that make applies to a copy of the A RTL, and the layout change is a script that rewires spares on the routed A database. The base layers of the two GDS files must be equal.
+Both changes are made with spares and metal only. Their RTL is a patch in ``eco/`` that make applies to a copy of the A RTL, and the layout change is a stage that rewires spares on the routed A database (``flow/respin.tcl``), driven by a hand-written rewiring file (``eco/rewire_b.tcl``) that names each spare, the pins it joins and the pins of the A netlist that move. The base layers of the two GDS files must be equal.
+
+Synthesis kept only register names, so the terms of the patch were found in the A netlist as nets. Where a term had no net of its own, it was built from nets that do exist, and where the A logic reads a register in one place only, the register's output was gated there:
+
+* ``any_slot_busy`` has no net. The A netlist holds the free flags of slots 1, 2, 3 and 6, of slots 4, 5 and 7, and of slot 0 (AND gates of the step registers' outputs), and the inverted cache-fill pending flag, so two NAND2 and a NOR2 give ``walk_idle``.
+* The flag's next state, ``any_slot_busy && (inv_accept || fill_block_q)``, is one AOI22 from ``walk_idle`` and the inverted outputs of ``inv_accept`` and of the flag itself. The flag is a spare ``clk`` scan flop, which has only QN, so one inverter gives the flag's true value.
+* The allocation grant, the refusal that puts a page back in its mask and the start of a slot all take ``alloc_valid && !walk_hold`` from one NOR2 of the A netlist. Its hold input becomes ``walk_hold || fill_block_q`` through one NAND2.
+* ``fill_write_q`` is read once outside its own hold path, in the TLB fill enable, which also ends the fill step. That one input takes ``fill_write_q && !fill_block_q`` (one NOR2), so a suppressed fill ends its step without a write.
+* The cache's fill acceptance (valid and ready) is one AND4 net. Its complement goes to the cache (one NAND2 and one inverter gate it), and the pending flag's hold term takes ``!accepted && !fill_block_q`` (one NOR2), so a suppressed cache fill ends its step at once. The cache's lookup grant, which waits on the fill's valid, takes ``!(pending && !fill_block_q)`` from an AOI22 used as a NAND2.
+* ``PWC_MISS`` gates the hit register's output: every functional load of its QN moves to ``!hit || miss`` (an AO22 with paired inputs and one inverter).
+* CTRL bit 7 is a spare ``pclk`` flop. Its load enable and the inverted APB reset are nets of the A netlist, so one NAND2, an inverter on ``apb_pwdata[7]`` and one OAI22 form its next state. Reading it back takes two NOR2, a NAND2 and an OAI22 in front of ``read_data_q[7]``.
+* The shadow bit is a spare ``clk`` flop. The A netlist's shadow load enable and its complement (without ``rst``) feed one OAI22 mux, and an inverter and a NOR2 add ``rst``.
+
+In all, 35 spare gates and three spare flops are used (runs record 012 lists each with its place). The nearest groups held the gates, and no group ran short: each group holds two of each gate, four inverters and two buffers.
+
+.. list-table:: Spares of the B stepping
+   :header-rows: 1
+
+   * - Change
+     - Gates and flops
+     - Spare groups (place)
+     - Farthest cell joined
+   * - Fill suppression, grant, TLB and cache fill
+     - 4 NAND2, 2 AOI22 (one as a NAND2), 3 NOR2, 2 INV, 1 flop
+     - 57, 58, 59 and 76 (x 35 to 79 um, y 63 to 78 um), walker flop 0
+     - 51 um
+   * - Forced cache miss
+     - 1 INV, 1 AO22
+     - 41 (x 35.3 um, y 50.0 um)
+     - 39 um
+   * - CTRL bit 7, read-back and shadow
+     - 2 NAND2, 3 NOR2, 3 OAI22, 8 INV, 2 XOR2 as buffers, 4 BUFx2, 2 flops
+     - 71 and 72 (x 6.5 to 21.5 um, y 78.6 to 79.4 um), APB flop 0, shadow flop 0
+     - 30 um (52 um to the flops' scan neighbours)
+
+In shift mode ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is the shorter at FF, so the new path from CTRL bit 7 to its shadow needs hold delay that no new cell may give. On A, the same path from ``FILL_DIS`` reads +43.9 ps at FF in shift with seven hold buffers, and about -49 ps without them. The B path takes four spare buffers and two inverter pairs, with the wire between groups 71 and 72, and reads +16.3 ps. The path from ``apb_pwdata[7]``, which has no input register, takes two XOR2 with one input on their tie and an inverter pair, and reads +30.2 ps.
