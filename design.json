@@ -39,8 +39,7 @@
       "+test=stalls",
       "+test=invalidate",
       "+test=context",
-      "+test=registers",
-      "+test=resets",
+      "+test=registers,resets",
       "+test=replacement",
       "+test=review",
       "+test=random +seed=1",

@@ -95,7 +95,7 @@ module pigfish_vtu_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+    $display("ERROR %0.3f ns cycle %0d: %0s", $realtime, cycle, message);
   endfunction
 
   always #(period_ns / 2.0) clk = ~clk;
@@ -108,7 +108,7 @@ module pigfish_vtu_tb;
   initial begin
     #1;
     #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    fail($sformatf("watchdog: test %0s still running after %0.1f us", test_name, watchdog_us));
     $display("BENCH FAIL");
     $finish;
   end
@@ -536,7 +536,7 @@ module pigfish_vtu_tb;
     if (latency - stalls > worst_hit_latency)
       worst_hit_latency = latency - stalls;
     if (latency > 6 + stalls)
-      fail($sformatf("tag %02h: first translation %0d cycles after acceptance with %0d stall cycles, bound %0d (%s)",
+      fail($sformatf("tag %02h: first translation %0d cycles after acceptance with %0d stall cycles, bound %0d (%0s)",
                      tag, latency, stalls, 6 + stalls, rec.malformed ? "malformed op" : "page 0 hits"));
   endfunction
 
@@ -590,7 +590,7 @@ module pigfish_vtu_tb;
         end
     end
     if (!matched)
-      fail($sformatf("tag %02h page %0d vpn %h (vmid %h asid %h %s%s): got fault %0d ppn %h attr %h, expected fault %0d ppn %h attr %h",
+      fail($sformatf("tag %02h page %0d vpn %h (vmid %h asid %h %0s%0s): got fault %0d ppn %h attr %h, expected fault %0d ppn %h attr %h",
                      tag, page, rec.vpns[page], rec.ctx.vmid, rec.ctx.asid,
                      rec.op.store ? "store" : "load", rec.op.user ? " user" : "",
                      got.fault, got.ppn, got.attr, rec.wanted[page].fault, rec.wanted[page].ppn, rec.wanted[page].attr));
@@ -1083,6 +1083,14 @@ module pigfish_vtu_tb;
   int           apb_asked = 0;
   int           apb_served = 0;
 
+  // Address, data and strobes carry no meaning while psel is low
+  function automatic void apb_idle_bus();
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+    apb_pstrb = 4'($urandom);
+  endfunction
+
   // One process carries every transfer; a transfer that presetn cuts off is started again
   initial begin : apb_requester
     apb_request_t request;
@@ -1128,6 +1136,7 @@ module pigfish_vtu_tb;
         if (dropped) begin
           apb_psel = 0;
           apb_penable = 0;
+          apb_idle_bus();
           if (access_cycles > 400) begin
             fail($sformatf("APB transfer to %03h never completed", request.address));
             done = 1;
@@ -1138,19 +1147,20 @@ module pigfish_vtu_tb;
         apb_result_error[apb_served + 1] = apb_pslverr;
         done = 1;
         if (apb_pslverr !== request.expected_error || (request.check_data && apb_prdata !== request.expected))
-          fail($sformatf("APB %s of %03h gave %08h pslverr %b, expected %s pslverr %b",
+          fail($sformatf("APB %0s of %03h gave %08h pslverr %b, expected %0s pslverr %b",
                          request.write ? "write" : "read", request.address, apb_prdata, apb_pslverr,
                          request.check_data ? $sformatf("%08h", request.expected) : "any data", request.expected_error));
         if (!request.may_wait && !reset_near && !apb_reset_seen && access_cycles != 2)
-          fail($sformatf("APB %s of %03h took %0d access cycles, expected 2",
+          fail($sformatf("APB %0s of %03h took %0d access cycles, expected 2",
                          request.write ? "write" : "read", request.address, access_cycles));
         if (access_cycles < 2)
-          fail($sformatf("APB %s of %03h completed without its wait state",
+          fail($sformatf("APB %0s of %03h completed without its wait state",
                          request.write ? "write" : "read", request.address));
         @(posedge pclk);
         #1;
         apb_psel = 0;
         apb_penable = 0;
+        apb_idle_bus();
         apb_done_pclk = pclk_cycles;
       end
       void'(apb_requests.pop_front());
@@ -1254,16 +1264,16 @@ module pigfish_vtu_tb;
     apb_read(REG_FAULTS, values[3]);
   endtask
 
-  // A stepping reads bit 7 of CTRL as 0
-  task automatic detect_stepping();
+  // The run's plusarg names the stepping, and CTRL bit 7 must agree with it
+  task automatic check_stepping();
     logic [31:0] value;
-    apb_write(REG_CTRL, CTRL_PWC_MISS);
-    ctrl_settle();
+    write_ctrl(CTRL_PWC_MISS);
     apb_read(REG_CTRL, value);
-    stepping_b = value[7];
-    ctrl_model = '0;
+    if (value !== (stepping_b ? CTRL_PWC_MISS : 32'h0))
+      fail($sformatf("run for the %0s stepping, but CTRL reads %08h after a write of bit 7",
+                     stepping_b ? "B" : "A", value));
     write_ctrl('0);
-    $display("stepping %s", stepping_b ? "B" : "A");
+    $display("stepping %0s: CTRL bit 7 reads %b after a write of 1", stepping_b ? "B" : "A", value[7]);
   endtask
 
   // =========================================================================
@@ -1426,7 +1436,7 @@ module pigfish_vtu_tb;
     while ((invalidation ? inv_transferred : ctx_transferred) < target && rst_n) begin
       @(posedge clk);
       if (cycle - start > 100000) begin
-        fail($sformatf("%s not done after 100000 cycles", what));
+        fail($sformatf("%0s not done after 100000 cycles", what));
         dump_wanted = 1;
         return;
       end
@@ -1963,8 +1973,7 @@ module pigfish_vtu_tb;
       for (int combo = 0; combo < 9; combo++) begin
         vpn_base = 36'h1_0000_0000 + (36'(combo) << 18);
         foreach (offsets[i]) begin
-          l2_log.delete();
-          l2_logging = 1;
+          start_l2_log();
           void'(send(page_op(vpn_base + 36'(offsets[i]), $urandom_range(0, 1), $urandom_range(0, 1))));
           wait_idle();
           l2_logging = 0;
@@ -2352,10 +2361,10 @@ module pigfish_vtu_tb;
       if (i == 8 && removed && !inv_sweeps_cache(inv, ctx1.vmid))
         continue;
       if (removed && later[i] !== current_xlat(probes[i].ctx, probes[i].vpn))
-        fail($sformatf("kind %0d: %s page %h kept a translation that the invalidation removes", kind,
+        fail($sformatf("kind %0d: %0s page %h kept a translation that the invalidation removes", kind,
                        probes[i].name, probes[i].vpn));
       if (!removed && later[i] !== earlier[i])
-        fail($sformatf("kind %0d: %s page %h lost a translation that the invalidation keeps (ppn %h, was %h)",
+        fail($sformatf("kind %0d: %0s page %h lost a translation that the invalidation keeps (ppn %h, was %h)",
                        kind, probes[i].name, probes[i].vpn, later[i].ppn, earlier[i].ppn));
     end
   endtask
@@ -2383,8 +2392,7 @@ module pigfish_vtu_tb;
     // the walk reads the old guest leaf, then the table changes under it
     l2_latency_min = 80;
     l2_latency_max = 90;
-    l2_log.delete();
-    l2_logging = 1;
+    start_l2_log();
     void'(send(page_op(slow, 0, 0)));
     while (1) begin
       bit answered;
@@ -2412,15 +2420,20 @@ module pigfish_vtu_tb;
     cycles(50);
 
     // the next op on the page hits the stale fill in the A stepping
+    start_l2_log();
     serial = send(page_op(slow, 0, 0), 1);
+    wait_idle();
+    l2_logging = 0;
     void'(send(page_op(resident_page, 0, 0)));
     wait_idle();
     if (stepping_b) begin
       if (finished[serial].got[0] !== new_result)
-        fail("B stepping: the op after the invalidation did not get the new translation");
+        fail("inv_during_walk_b: the op after the invalidation did not get the new translation");
+      if (l2_log.size() == 0)
+        fail("inv_during_walk_b: the op after the invalidation hit a fill of the walk in flight at the transfer");
     end else begin
       if (finished[serial].got[0] !== old_result || erratum_seen != seen_before + 1)
-        fail($sformatf("A stepping: expected exactly one stale fill of page %h after the invalidation, saw %0d",
+        fail($sformatf("inv_during_walk_a: expected exactly one stale fill of page %h after the invalidation, saw %0d",
                        slow, erratum_seen - seen_before));
     end
 
@@ -2431,8 +2444,8 @@ module pigfish_vtu_tb;
     wait_idle();
     if (finished[serial].got[0] !== new_result)
       fail("the stale translation survived a second invalidation");
-    $display("erratum case: %0d stale fill seen in the %s stepping", erratum_seen - seen_before,
-             stepping_b ? "B" : "A");
+    $display("inv_during_walk_%0s: %0d stale fill seen, the op after the invalidation made %0d L2 reads",
+             stepping_b ? "b" : "a", erratum_seen - seen_before, l2_log.size());
   endtask
 
   // Cases that follow from the protocol model
@@ -2570,7 +2583,6 @@ module pigfish_vtu_tb;
   task automatic test_invalidate();
     int round;
     int targets[$];
-    detect_stepping();
     set_context(ctx1);
     warm_region_e(256);
     l2_latency_min = 2;
@@ -2749,7 +2761,7 @@ module pigfish_vtu_tb;
     for (int i = 0; i < 4; i++) begin
       delta[i] = longint'(now[i] - start[i]);
       if (delta[i] != want[i])
-        fail($sformatf("%s: %s rose by %0d, expected %0d", label, names[i], delta[i], want[i]));
+        fail($sformatf("%0s: %0s rose by %0d, expected %0d", label, names[i], delta[i], want[i]));
     end
   endtask
 
@@ -2761,7 +2773,6 @@ module pigfish_vtu_tb;
     logic [11:0] bad[$];
     int waits;
 
-    detect_stepping();
 
     // ID, reset values, ignored address bits
     apb_expect(REG_ID, 32'h5654_0000 | 32'(LANES));
@@ -2889,8 +2900,7 @@ module pigfish_vtu_tb;
         wait_idle();
         void'(mem.compute_walk(ctx1, vpn));
         waits = mem.reads.size();
-        l2_log.delete();
-        l2_logging = 1;
+        start_l2_log();
         void'(send(page_op(vpn)));
         wait_idle();
         l2_logging = 0;
@@ -2962,7 +2972,6 @@ module pigfish_vtu_tb;
     logic [31:0] earlier[4];
     logic [31:0] now[4];
 
-    detect_stepping();
     set_context(ctx1);
     l2_latency_min = 20;
     l2_latency_max = 120;
@@ -3158,8 +3167,7 @@ module pigfish_vtu_tb;
 
   // A single page op on a quiet unit; true when it made no L2 read
   task automatic quiet_lookup(logic [35:0] vpn, output bit hit);
-    l2_log.delete();
-    l2_logging = 1;
+    start_l2_log();
     void'(send(page_op(vpn, 0, 0)));
     wait_idle();
     l2_logging = 0;
@@ -3205,7 +3213,7 @@ module pigfish_vtu_tb;
         missed = read.exists(leaf[family][j]);
         if (missed == predicted && wrong < 8) begin
           wrong++;
-          fail($sformatf("replacement: bank %0d set %0d, step %0d, family %0d %s, expected a %s", j % 4, j / 4, step,
+          fail($sformatf("replacement: bank %0d set %0d, step %0d, family %0d %0s, expected a %0s", j % 4, j / 4, step,
                          family, missed ? "missed" : "hit", predicted ? "hit" : "miss"));
         end
       end
@@ -3273,7 +3281,7 @@ module pigfish_vtu_tb;
         missed = read.exists(leaf[set][table_index]);
         if (!skip[set] && missed == predicted && wrong < 8) begin
           wrong++;
-          fail($sformatf("walk cache replacement: set %0d, step %0d, table %0d %s, expected a %s", set, step,
+          fail($sformatf("walk cache replacement: set %0d, step %0d, table %0d %0s, expected a %0s", set, step,
                          table_index, missed ? "missed" : "hit", predicted ? "hit" : "miss"));
         end
       end
@@ -3323,7 +3331,7 @@ module pigfish_vtu_tb;
         quiet_lookup(pages[pick], hit);
         misses += !hit;
         if (hit != predicted)
-          fail($sformatf("replacement: bank %0d step %0d, page %0d %s, expected a %s", bank, step, pick,
+          fail($sformatf("replacement: bank %0d step %0d, page %0d %0s, expected a %0s", bank, step, pick,
                          hit ? "hit" : "missed", predicted ? "hit" : "miss"));
       end
     end
@@ -3378,8 +3386,7 @@ module pigfish_vtu_tb;
     for (int k = 0; k < 64; k += (k < 4 || k > 59 || (k >= 30 && k <= 34)) ? 1 : 7) begin
       invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(k));
       wait_idle();
-      l2_log.delete();
-      l2_logging = 1;
+      start_l2_log();
       void'(send(make_op({REGION_E, 12'h0}, 4096, 64, 3, k % 2, 1)));
       wait_idle();
       l2_logging = 0;
@@ -3705,7 +3712,7 @@ module pigfish_vtu_tb;
     start_l2_log();
     void'(send(op));
     wait_idle();
-    l2_log.delete();
+    start_l2_log();
     void'(send(op));
     wait_idle();
     l2_logging = 0;
@@ -3797,7 +3804,6 @@ module pigfish_vtu_tb;
   endtask
 
   task automatic test_review();
-    detect_stepping();
     l2_latency_min = 2;
     l2_latency_max = 12;
     worst_hit_latency = 0;
@@ -3841,7 +3847,6 @@ module pigfish_vtu_tb;
     l2_spurious_pct = $urandom_range(0, 5);
     req_gap_pct = $urandom_range(0, 30);
     set_context(ctx1);
-    detect_stepping();
     auto_traffic = 1;
     traffic_profile = 0;
     register_rounds = 8;
@@ -3877,7 +3882,7 @@ module pigfish_vtu_tb;
     wait_idle();
     if (outstanding.num() != 0)
       fail($sformatf("%0d ops still outstanding at the end", outstanding.num()));
-    $display("test %s: %0d cycles, %0d pages translated, %0d with faults, %0d hit ops timed (worst %0d cycles), %0d L2 reads",
+    $display("test %0s: %0d cycles, %0d pages translated, %0d with faults, %0d hit ops timed (worst %0d cycles), %0d L2 reads",
              test_name, cycle, pages_translated, faults_translated, hit_ops_checked, worst_hit_latency, l2_reads);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
@@ -3887,37 +3892,83 @@ module pigfish_vtu_tb;
     $finish;
   endtask
 
+  // A run may name several tests, separated by commas, each started from both resets
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "workload", "pages": return 40.0;
+      "invalidate", "resets", "registers", "replacement": return 400.0;
+      default: return 200.0;
+    endcase
+  endfunction
+
+  // Knobs back to their defaults between the tests of one run
+  task automatic restart_test();
+    wait_idle();
+    auto_traffic = 0;
+    greedy = 0;
+    xlat_ready_pct = 100;
+    l2_req_ready_pct = 100;
+    l2_latency_min = 2;
+    l2_latency_max = 12;
+    l2_spurious_pct = 0;
+    req_gap_pct = 0;
+    fill_disable_maybe = 0;
+    power_up();
+  endtask
+
   initial begin : main
     process self;
-    void'($value$plusargs("test=%s", test_name));
+    string stepping;
+    string names[$];
+    void'($value$plusargs("test=%0s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    stepping = "a";
+    void'($value$plusargs("stepping=%0s", stepping));
+    stepping_b = stepping == "b";
     self = process::self();
     self.srandom(seed);
     // The seed also goes to $urandom, which Verilator seeds where it ignores srandom
     void'($urandom(seed));
-    case (test_name)
-      "workload", "pages": watchdog_us = 40.0;
-      "walks", "stalls", "context": watchdog_us = 200.0;
-      "invalidate", "resets", "registers", "replacement": watchdog_us = 400.0;
-      default: watchdog_us = 200.0;
-    endcase
+    split_tests(test_name, names);
+    watchdog_us = 0.0;
+    foreach (names[i])
+      watchdog_us += test_watchdog_us(names[i]);
     build_world();
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "pages": test_pages();
-      "walks": test_walks();
-      "stalls": test_stalls();
-      "invalidate": test_invalidate();
-      "context": test_context();
-      "registers": test_registers();
-      "resets": test_resets();
-      "review": test_review();
-      "random": test_random();
-      "replacement": test_replacement();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (stepping != "a" && stepping != "b")
+      fail($sformatf("unknown stepping %0s", stepping));
+    check_stepping();
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_test();
+      case (names[i])
+        "workload": test_workload();
+        "pages": test_pages();
+        "walks": test_walks();
+        "stalls": test_stalls();
+        "invalidate": test_invalidate();
+        "context": test_context();
+        "registers": test_registers();
+        "resets": test_resets();
+        "review": test_review();
+        "random": test_random();
+        "replacement": test_replacement();
+        default: fail($sformatf("unknown test %0s", names[i]));
+      endcase
+    end
     finish_run();
   end
 

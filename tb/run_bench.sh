@@ -6,8 +6,9 @@ log_dir=$1
 shift
 mkdir -p "$log_dir"
 
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+design=${BENCH_DESIGN:-design.json}
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 
 passed=0
 failed=0
