@@ -42,6 +42,7 @@
       "+test=registers,resets",
       "+test=replacement",
       "+test=review",
+      "+test=fill_window,pwc_miss",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

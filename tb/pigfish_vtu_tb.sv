@@ -297,17 +297,29 @@ module pigfish_vtu_tb;
     logic [63:0] data;
     bit          err;
     longint      due;
+    longint      sent;
+    int          log_index;
   } l2_read_t;
   l2_read_t l2_slot[SLOTS];
   logic [44:0] l2_log[$];
   longint      l2_log_cycle[$];
+  int          l2_log_id[$];
+  longint      l2_log_answered[$];
   bit          l2_logging = 0;
   longint      l2_last_response = -1;
+  longint      l2_answered_by_id[SLOTS];
+  int          l2_delay_worst = 0;
+  bit          l2_held[logic [44:0]];     // reads of these addresses wait until released
 
   // Directed timing around invalidations
   queued_op_t after_inv[$];                  // presented in the cycle after the next transfer
   inv_t       inv_after_accept;              // sent as soon as op inv_after_serial is accepted
   longint     inv_after_serial = -1;
+  inv_t       inv_at_offset;                 // sent a set number of cycles after op inv_at_serial is presented
+  longint     inv_at_serial = -1;
+  int         inv_offset = 0;
+  longint     inv_due_cycle = -1;
+  longint     ctx_transfer_cycle = -1;
   longint     inv_sweep_end = -1;
 
   // Reset tracking
@@ -653,6 +665,8 @@ module pigfish_vtu_tb;
     set_keys.delete();
     fill_uncertain = 0;
     inv_sweep_open = 0;
+    inv_due_cycle = -1;
+    inv_at_serial = -1;
     req_valid = 0;
     ctx_valid = 0;
     inv_valid = 0;
@@ -831,6 +845,10 @@ module pigfish_vtu_tb;
           break;
         end
       presented = 1;
+      if (presented_op.serial == inv_at_serial) begin
+        inv_due_cycle = cycle + inv_offset;
+        inv_at_serial = -1;
+      end
     end
     if (presented) begin
       req_tag = presented_op.op.tag;
@@ -849,6 +867,10 @@ module pigfish_vtu_tb;
     else
       xlat_ready = ($urandom_range(0, 99) < xlat_ready_pct);
     // DRIVE: CONTEXT AND INVALIDATION
+    if (inv_due_cycle == cycle) begin
+      inv_queue.push_back(inv_at_offset);
+      inv_due_cycle = -1;
+    end
     if (!ctx_valid && ctx_queue.size() > 0 && (!ctx_with_op || presented)) begin
       ctx_valid = 1;
       ctx_vmid = ctx_queue[0].vmid;
@@ -871,7 +893,7 @@ module pigfish_vtu_tb;
     if (!l2_rsp_valid) begin
       candidates.delete();
       foreach (l2_slot[i])
-        if (l2_slot[i].busy && l2_slot[i].due <= cycle)
+        if (l2_slot[i].busy && l2_slot[i].due <= cycle && !l2_held.exists(l2_slot[i].address))
           candidates.push_back(i);
       if (candidates.size() > 0) begin
         id = candidates[$urandom_range(0, candidates.size() - 1)];
@@ -943,6 +965,7 @@ module pigfish_vtu_tb;
     end
 
     if (ctx_fire) begin
+      ctx_transfer_cycle = cycle;
       ctx_current = ctx_queue.pop_front();
       ctx_transferred++;
       ctx_taken = 1;
@@ -992,14 +1015,26 @@ module pigfish_vtu_tb;
       if (l2_slot[id].err)
         l2_reads_poisoned++;
       l2_slot[id].due = cycle + $urandom_range(l2_latency_min, l2_latency_max);
+      l2_slot[id].sent = cycle;
+      l2_slot[id].log_index = -1;
       if (l2_logging) begin
+        l2_slot[id].log_index = l2_log.size();
         l2_log.push_back(l2_req_addr);
         l2_log_cycle.push_back(cycle);
+        l2_log_id.push_back(id);
+        l2_log_answered.push_back(-1);
       end
     end
     if (l2_rsp_fire) begin
-      if (l2_slot[int'(l2_rsp_id)].busy)
-        l2_slot[int'(l2_rsp_id)].busy = 0;
+      id = int'(l2_rsp_id);
+      if (l2_slot[id].busy) begin
+        l2_slot[id].busy = 0;
+        if (!l2_held.exists(l2_slot[id].address) && cycle - l2_slot[id].sent > l2_delay_worst)
+          l2_delay_worst = int'(cycle - l2_slot[id].sent);
+        if (l2_logging && l2_slot[id].log_index >= 0 && l2_slot[id].log_index < l2_log_answered.size())
+          l2_log_answered[l2_slot[id].log_index] = cycle;
+        l2_answered_by_id[id] = cycle;
+      end
       rsp_taken = 1;
       l2_last_response = cycle;
     end
@@ -3462,6 +3497,8 @@ module pigfish_vtu_tb;
   task automatic start_l2_log();
     l2_log.delete();
     l2_log_cycle.delete();
+    l2_log_id.delete();
+    l2_log_answered.delete();
     l2_logging = 1;
   endtask
 
@@ -3818,6 +3855,707 @@ module pigfish_vtu_tb;
   endtask
 
   // =========================================================================
+  // FILL SUPPRESSION
+  // =========================================================================
+
+  localparam logic [35:0] FILL_BASE = 36'h3_8000_0000;
+  localparam int FULL_WALK_READS = 4 * (4 + 1) + 4;   // guest levels times (host levels + 1), then the final host walk
+  localparam int CACHED_WALK_READS = 4 + 4;           // guest entries and the final host walk
+
+  int fill_group = 0;
+  int drain_worst = 0;
+  // A result is registered, sent as a fill-return beat, and its fill step ends
+  // without a write: 8 cycles measured on a quiet unit with xlat_ready high
+  localparam int DRAIN_BOUND = 12;
+
+  // Pages in a level-0 guest table of their own, all mapped with full rights
+  function automatic logic [35:0] fresh_pages(int count);
+    logic [35:0] base;
+    base = FILL_BASE + (36'(fill_group) << 9);
+    fill_group++;
+    for (int k = 0; k < count; k++)
+      map_page(ctx1, base + 36'(k), 1, 1, 1, 1, 1);
+    return base;
+  endfunction
+
+  // Host leaf read by the host walk of the guest table page at a level of the walk of vpn
+  function automatic logic [44:0] table_leaf(context_t ctx, logic [35:0] vpn, int level);
+    void'(mem.compute_walk(ctx, vpn));
+    return mem.host_leaf_address(ctx.hroot, mem.table_gpas[3 - level]);
+  endfunction
+
+  function automatic logic [44:0] final_leaf(context_t ctx, logic [35:0] vpn);
+    void'(mem.compute_walk(ctx, vpn));
+    return mem.reads[mem.reads.size() - 1];
+  endfunction
+
+  function automatic bit was_read(logic [44:0] address);
+    foreach (l2_log[i])
+      if (l2_log[i] == address)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_read_outstanding(logic [44:0] address, output int id);
+    longint start;
+    start = cycle;
+    id = -1;
+    forever begin
+      foreach (l2_slot[i])
+        if (l2_slot[i].busy && l2_slot[i].address == address)
+          id = i;
+      if (id >= 0)
+        return;
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("no read of %h within 5000 cycles", {address, 3'b000}));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sweep_end();
+    longint start;
+    start = cycle;
+    while (inv_sweep_open) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("req_ready not back 2000 cycles after an invalidation");
+        return;
+      end
+    end
+  endtask
+
+  // L2 reads of one single-page op on a quiet unit
+  task automatic walk_reads(logic [35:0] vpn, output int reads);
+    start_l2_log();
+    void'(send(page_op(vpn, 0, 0)));
+    wait_idle();
+    l2_logging = 0;
+    reads = l2_log.size();
+  endtask
+
+  // Releases a held read with a context change pending, which transfers only once
+  // no walk is left. Gives the cycles from the last answer on the read's id.
+  task automatic release_and_drain(logic [44:0] address, string label, output int drain);
+    int id;
+    int target;
+    wait_read_outstanding(address, id);
+    ctx_queue.push_back(ctx_current);
+    ctx_requested++;
+    target = ctx_requested;
+    l2_held.delete(address);
+    wait_link("context transfer", target, 0);
+    drain = int'(ctx_transfer_cycle - l2_answered_by_id[id]);
+    if (drain > drain_worst)
+      drain_worst = drain;
+    $display("%0s: no walk left %0d cycles after the last L2 answer", label, drain);
+    if (drain > DRAIN_BOUND)
+      fail($sformatf("%0s: a walk was still in flight %0d cycles after its last L2 answer, bound %0d", label, drain,
+                     DRAIN_BOUND));
+  endtask
+
+  // Walks split by L2 id, each ending with the final host leaf read of its page
+  typedef struct {
+    logic [35:0] vpn;
+    longint      start;
+    longint      finish;
+    int          reads;
+  } walk_span_t;
+
+  function automatic void split_walks(logic [35:0] final_page[logic [44:0]], ref walk_span_t spans[$]);
+    longint start[SLOTS];
+    int reads[SLOTS];
+    walk_span_t span;
+    spans.delete();
+    foreach (start[i]) begin
+      start[i] = -1;
+      reads[i] = 0;
+    end
+    foreach (l2_log[i]) begin
+      int id;
+      id = l2_log_id[i];
+      if (start[id] < 0)
+        start[id] = l2_log_cycle[i];
+      reads[id]++;
+      if (final_page.exists(l2_log[i])) begin
+        span.vpn = final_page[l2_log[i]];
+        span.start = start[id];
+        span.finish = l2_log_answered[i];
+        span.reads = reads[id];
+        spans.push_back(span);
+        start[id] = -1;
+        reads[id] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int logged_delay_worst();
+    int worst;
+    worst = 0;
+    foreach (l2_log[i])
+      if (l2_log_answered[i] >= 0 && l2_log_answered[i] - l2_log_cycle[i] > worst)
+        worst = int'(l2_log_answered[i] - l2_log_cycle[i]);
+    return worst;
+  endfunction
+
+  // A walk in flight at the transfer whose table read is answered after the sweep
+  task automatic fill_walk_in_flight();
+    logic [35:0] page;
+    logic [44:0] table_read;
+    longint serial;
+    int id;
+    int drain;
+    int reads;
+    bit table_cached;
+
+    page = fresh_pages(2);
+    table_read = table_leaf(ctx1, page, 0);
+    l2_held[table_read] = 1;
+    serial = send(page_op(page, 0, 0), 1);
+    wait_read_outstanding(table_read, id);
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    wait_sweep_end();
+    cycles(20);
+    release_and_drain(table_read, "walk in flight", drain);
+    wait_idle();
+    if (finished[serial].got[0] !== current_xlat(ctx1, page))
+      fail("walk in flight: the op did not get the walk's translation");
+
+    // the neighbour needs the same level-0 table, the page itself its TLB entry
+    start_l2_log();
+    void'(send(page_op(page + 36'd1, 0, 0)));
+    wait_idle();
+    l2_logging = 0;
+    table_cached = !was_read(table_read);
+    walk_reads(page, reads);
+    $display("walk in flight: neighbour %0s the cache, the page made %0d reads", table_cached ? "hit" : "missed", reads);
+    if (stepping_b && table_cached)
+      fail("walk in flight: the cache fill of a walk in flight at the transfer was written");
+    if (stepping_b && reads == 0)
+      fail("walk in flight: the TLB fill of a walk in flight at the transfer was written");
+    if (!stepping_b && (!table_cached || reads != 0))
+      fail("walk in flight: the A stepping did not write the fills of a walk in flight at the transfer");
+
+    // the second walk of the page fills as usual
+    walk_reads(page, reads);
+    if (reads != 0)
+      fail("walk in flight: the walk after suppression did not fill the TLB");
+  endtask
+
+  // inv_during_walk_b: one walk ends in the sweep and one after it, and a third
+  // page misses after the sweep while the second walk still runs
+  task automatic fill_two_walks();
+    logic [35:0] base;
+    logic [35:0] pages[3];
+    logic [44:0] last_read[2];
+    xlat_t old_result[2];
+    longint serials[3];
+    longint released;
+    int id;
+    int reads;
+    int early_reads;
+
+    base = fresh_pages(3);
+    foreach (pages[i])
+      pages[i] = base + 36'(i);
+    walk_reads(base + 36'd2, reads);
+    invalidate(3'd4, ctx1.vmid, ctx1.asid, base + 36'd2);
+    wait_idle();
+    for (int i = 0; i < 2; i++) begin
+      last_read[i] = final_leaf(ctx1, pages[i]);
+      old_result[i] = current_xlat(ctx1, pages[i]);
+      l2_held[last_read[i]] = 1;
+      serials[i] = send(page_op(pages[i], 0, 0), 1);
+      wait_read_outstanding(last_read[i], id);
+    end
+
+    // both pages move while their walks wait on the old final leaves
+    remap_page(ctx1, pages[0]);
+    remap_page(ctx1, pages[1]);
+    tables_changed();
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    cycles(30);
+    l2_held.delete(last_read[0]);
+    wait_sweep_end();
+
+    // a miss after the sweep starts no walk while the second walk is in flight
+    start_l2_log();
+    serials[2] = send(page_op(pages[2], 0, 0), 1);
+    cycles(150);
+    wait_read_outstanding(last_read[1], id);
+    released = cycle;
+    l2_held.delete(last_read[1]);
+    wait_idle();
+    l2_logging = 0;
+    early_reads = 0;
+    foreach (l2_log_cycle[i])
+      if (l2_log_cycle[i] < released)
+        early_reads++;
+    $display("inv_during_walk: %0d reads of the third page before the second walk ended, its first read %0d cycles after that walk's last answer",
+             early_reads, l2_log_cycle[early_reads] - l2_answered_by_id[id]);
+    if (stepping_b && l2_log_cycle[early_reads] - l2_answered_by_id[id] > DRAIN_BOUND + 8)
+      fail($sformatf("inv_during_walk_b: the next walk read %0d cycles after the last walk in flight at the transfer was answered",
+                     l2_log_cycle[early_reads] - l2_answered_by_id[id]));
+    if (stepping_b && early_reads != 0)
+      fail($sformatf("inv_during_walk_b: a walk started while a walk of before the transfer was in flight (%0d reads)",
+                     early_reads));
+    if (!stepping_b && early_reads == 0)
+      fail("inv_during_walk_a: no walk started after the sweep while another was in flight");
+    for (int i = 0; i < 2; i++)
+      if (finished[serials[i]].got[0] !== old_result[i])
+        fail($sformatf("inv_during_walk: page %0d did not get the result of its walk", i));
+
+    // both pages walk again with the new tables, the third page is in the TLB
+    for (int i = 0; i < 2; i++) begin
+      longint serial;
+      start_l2_log();
+      serial = send(page_op(pages[i], 0, 0), 1);
+      wait_idle();
+      l2_logging = 0;
+      if (stepping_b && (l2_log.size() == 0 || finished[serial].got[0] !== current_xlat(ctx1, pages[i])))
+        fail($sformatf("inv_during_walk_b: page %0d did not walk again to its new translation", i));
+      if (!stepping_b && (l2_log.size() != 0 || finished[serial].got[0] !== old_result[i]))
+        fail($sformatf("inv_during_walk_a: page %0d did not hit the fill of its walk from before the invalidation", i));
+    end
+    walk_reads(pages[2], reads);
+    if (reads != 0)
+      fail("inv_during_walk: the walk started after the suppression did not fill");
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    wait_idle();
+  endtask
+
+  // inv_held_cache_fill_b: a table read answered in the window of one
+  // invalidation, the table moved, and a second invalidation right behind
+  task automatic fill_held_cache_fill();
+    logic [35:0] base;
+    logic [35:0] neighbour;
+    logic [35:0] table_gpa;
+    logic [35:0] old_table;
+    logic [35:0] new_table;
+    logic [44:0] table_read;
+    xlat_t expected;
+    longint serial;
+    int id;
+    bit table_cached;
+
+    base = fresh_pages(2);
+    neighbour = base + 36'd1;
+    table_read = table_leaf(ctx1, base, 0);
+    void'(mem.compute_walk(ctx1, base));
+    table_gpa = mem.table_gpas[3];
+    stale_tables = 1;
+    l2_held[table_read] = 1;
+    void'(send(page_op(base, 0, 0)));
+    wait_read_outstanding(table_read, id);
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    cycles(20);
+    l2_held.delete(table_read);
+    cycles(20);
+
+    // the level-0 table moves to a new host page, and the neighbour is remapped in it
+    old_table = mem.host_lookup(ctx1.hroot, table_gpa);
+    new_table = mem.alloc_host_page();
+    for (int e = 0; e < 512; e++)
+      if (mem.words.exists({old_table, 9'(e)}))
+        mem.write_word({new_table, 9'(e)}, mem.words[{old_table, 9'(e)}]);
+    mem.host_map(ctx1.hroot, table_gpa, new_table, 0, 1, 1, 4'h0);
+    remap_page(ctx1, neighbour);
+    tables_changed();
+    expected = current_xlat(ctx1, neighbour);
+    if (!stepping_b)
+      table_may_add(ctx1.vmid, table_gpa, old_table);
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0, 0);
+    wait_idle();
+
+    start_l2_log();
+    serial = send(page_op(neighbour, 0, 0), 1);
+    wait_idle();
+    l2_logging = 0;
+    table_cached = !was_read(table_read);
+    $display("inv_held_cache_fill: the neighbour %0s the cache after the second invalidation (%0s stepping)",
+             table_cached ? "hit" : "missed", stepping_b ? "B" : "A");
+    if (stepping_b && (table_cached || finished[serial].got[0] !== expected))
+      fail("inv_held_cache_fill_b: the cache fill held over the first sweep was written");
+  endtask
+
+  // A miss whose walk starts just before the transfer, or is held by it. The
+  // invalidation follows the op by one more cycle each round. A walk begun
+  // before the transfer waits at its cache lookup and reads first when the sweep
+  // ends, a walk held by the transfer starts after the sweep and reads later, so
+  // the first read after req_ready tells them apart. No walk starts in the
+  // transfer's own cycle, so the earliest transfer that finds a walk in flight
+  // follows its start by one cycle.
+  task automatic fill_transfer_offsets();
+    logic [35:0] base;
+    longint serial;
+    int reads;
+    int gap[10];
+    int first_read[10];
+    bit written[10];
+    bit begun[10];
+    int soonest;
+    int last_held;
+    int first_begun;
+
+    base = fresh_pages(11);
+    walk_reads(base + 36'd10, reads);
+    for (int offset = 0; offset < 10; offset++) begin
+      inv_at_offset.kind = 3'd2;
+      inv_at_offset.vmid = ctx3.vmid;
+      inv_at_offset.asid = ctx3.asid;
+      inv_at_offset.vpn = '0;
+      inv_offset = offset;
+      start_l2_log();
+      serial = send(page_op(base + 36'(offset), 0, 0), 1);
+      inv_at_serial = serial;
+      wait_serial(serial);
+      wait_idle();
+      l2_logging = 0;
+      gap[offset] = int'(inv_transfer_cycle - finished[serial].accepted);
+      first_read[offset] = int'(l2_log_cycle[0] - inv_sweep_end);
+      walk_reads(base + 36'(offset), reads);
+      written[offset] = reads == 0;
+      finished.delete(serial);
+    end
+
+    soonest = 1000;
+    foreach (first_read[i])
+      if (first_read[i] >= 0 && first_read[i] < soonest)
+        soonest = first_read[i];
+    last_held = -1;
+    first_begun = 1000;
+    foreach (gap[i]) begin
+      begun[i] = first_read[i] <= soonest;
+      if (begun[i] && gap[i] < first_begun)
+        first_begun = gap[i];
+      if (!begun[i] && gap[i] > last_held)
+        last_held = gap[i];
+      $display("transfer %0d cycles after acceptance: first read %0d cycles after req_ready, walk %0s, fill %0s", gap[i],
+               first_read[i], begun[i] ? "begun before the transfer" : "held by it", written[i] ? "written" : "suppressed");
+      if (stepping_b && written[i] == begun[i])
+        fail($sformatf("transfer %0d cycles after acceptance: a walk %0s the transfer had its fill %0s", gap[i],
+                       begun[i] ? "begun before" : "held by", written[i] ? "written" : "suppressed"));
+      if (!stepping_b && !written[i])
+        fail($sformatf("transfer %0d cycles after acceptance: the A stepping suppressed a fill", gap[i]));
+    end
+    if (last_held < 0 || first_begun == 1000 || first_begun != last_held + 1)
+      fail($sformatf("no pair of rounds a cycle apart around the start of the walk (last held %0d, first begun %0d)",
+                     last_held, first_begun));
+    else
+      $display("FIGURE miss_walk_start_cycles %0d", last_held);
+  endtask
+
+  // A faulting walk in flight at the transfer: guest fault, then an L2 error
+  task automatic fill_faulting_walk();
+    logic [35:0] base;
+    logic [44:0] address;
+    logic [63:0] entry;
+    longint serial;
+    int id;
+    int drain;
+    int reads;
+
+    base = fresh_pages(4);
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        address = mem.guest_entry_address(ctx1, base + 36'(kind), 0);
+        entry = mem.read_word(address);
+        mem.write_word(address, entry & ~64'h1);
+      end else begin
+        address = final_leaf(ctx1, base + 36'(kind));
+        mem.poison(address, 1);
+      end
+      l2_held[address] = 1;
+      serial = send(page_op(base + 36'(kind), 0, 0), 1);
+      wait_read_outstanding(address, id);
+      invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+      wait_sweep_end();
+      cycles(10);
+      release_and_drain(address, kind == 0 ? "guest fault under the flag" : "L2 error under the flag", drain);
+      wait_idle();
+      if (finished[serial].got[0].fault != (kind == 0 ? FAULT_GUEST : FAULT_ACCESS))
+        fail($sformatf("faulting walk under the flag: fault %0d delivered", finished[serial].got[0].fault));
+
+      // fills are written again once the faulting walk has ended
+      walk_reads(base + 36'd2 + 36'(kind), reads);
+      walk_reads(base + 36'd2 + 36'(kind), reads);
+      if (reads != 0)
+        fail("faulting walk under the flag: fills stayed suppressed after it ended");
+    end
+  endtask
+
+  // rst_n alone while fills are suppressed: the reset ends the suppression
+  task automatic fill_core_reset();
+    logic [35:0] base;
+    logic [44:0] last_read;
+    int id;
+    int reads;
+
+    base = fresh_pages(3);
+    last_read = final_leaf(ctx1, base);
+    l2_held[last_read] = 1;
+    void'(send(page_op(base, 0, 0)));
+    wait_read_outstanding(last_read, id);
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_sweep_end();
+    cycles(20);
+    pulse_core_reset(8);
+    l2_held.delete();
+    wait_open();
+    set_context(ctx1);
+    for (int k = 0; k < 3; k++) begin
+      walk_reads(base + 36'(k), reads);
+      if (reads == 0)
+        fail("rst_n with the flag set: a page was still in the TLB after the reset");
+      walk_reads(base + 36'(k), reads);
+      if (reads != 0)
+        fail("rst_n with the flag set: fills stayed suppressed after the reset");
+    end
+  endtask
+
+  // No walk in flight: the invalidation leaves fills written
+  task automatic fill_idle_walker();
+    logic [35:0] base;
+    int reads;
+
+    base = fresh_pages(2);
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    walk_reads(base, reads);
+    walk_reads(base, reads);
+    if (reads != 0)
+      fail("an invalidation with no walk in flight left fills suppressed");
+  endtask
+
+  // Eight walks held at a guest read across the transfer, with misses presented all the time.
+  // They resume at the transfer, and no other walk may start until they have all ended.
+  task automatic fill_eight_slots();
+    logic [35:0] old_base;
+    logic [35:0] new_base;
+    logic [44:0] hold;
+    logic [35:0] final_page[logic [44:0]];
+    walk_span_t spans[$];
+    longint transfer;
+    longint sweep_end;
+    longint old_end;
+    longint new_start;
+    int held;
+    int next_page;
+    int delay;
+    int bound;
+    int reads;
+    int new_walks;
+    int inv_target;
+
+    old_base = fresh_pages(8);
+    new_base = fresh_pages(96);
+    for (int k = 0; k < 8; k++)
+      final_page[final_leaf(ctx1, old_base + 36'(k))] = old_base + 36'(k);
+    for (int k = 0; k < 96; k++)
+      final_page[final_leaf(ctx1, new_base + 36'(k))] = new_base + 36'(k);
+    hold = mem.guest_entry_address(ctx1, old_base, 1);
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+
+    start_l2_log();
+    l2_held[hold] = 1;
+    for (int k = 0; k < 8; k++)
+      void'(send(page_op(old_base + 36'(k), 0, 0)));
+    held = 0;
+    while (held < 8) begin
+      @(posedge clk);
+      held = 0;
+      foreach (l2_slot[i])
+        held += l2_slot[i].busy && l2_slot[i].address == hold;
+    end
+
+    // misses keep coming from here on
+    next_page = 0;
+    inv_target = inv_transferred + 1;
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0, 0);
+    transfer = -1;
+    sweep_end = -1;
+    while (next_page < 96 && cycle < (transfer < 0 ? cycle + 1 : transfer + 3000)) begin
+      @(posedge clk);
+      if (dispatch_queue.size() < 2 && !presented)
+        void'(send(page_op(new_base + 36'(next_page++), 0, 0)));
+      if (transfer < 0 && inv_transferred >= inv_target) begin
+        transfer = inv_transfer_cycle;
+        l2_held.delete(hold);
+      end
+      if (transfer >= 0 && sweep_end < 0 && !inv_sweep_open)
+        sweep_end = inv_sweep_end;
+    end
+    wait_idle();
+    l2_logging = 0;
+
+    split_walks(final_page, spans);
+    old_end = -1;
+    new_start = -1;
+    new_walks = 0;
+    foreach (spans[i])
+      if (spans[i].start < transfer) begin
+        if (spans[i].finish > old_end)
+          old_end = spans[i].finish;
+      end else begin
+        new_walks++;
+        if (new_start < 0 || spans[i].start < new_start)
+          new_start = spans[i].start;
+      end
+    delay = 0;
+    foreach (l2_log[i])
+      if (l2_log[i] != hold && l2_log_answered[i] - l2_log_cycle[i] > delay)
+        delay = int'(l2_log_answered[i] - l2_log_cycle[i]);
+    // one walk's time after the sweep, then the results taken one at a time
+    bound = 24 * (delay + 10) + 128 + SLOTS * DRAIN_BOUND;
+    $display("eight slots: transfer in cycle %0d, req_ready back in %0d, walks of before the transfer end in %0d, first later walk in %0d, %0d later walks, L2 answers within %0d cycles",
+             transfer, sweep_end, old_end, new_start, new_walks, delay);
+    $display("FIGURE fill_resume_cycles %0d", new_start - transfer);
+    $display("FIGURE fill_resume_after_sweep_cycles %0d", new_start - sweep_end);
+    if (new_walks < 64 || old_end < 0)
+      fail($sformatf("eight slots: %0d later walks found, and %0s", new_walks,
+                     old_end < 0 ? "no walk of before the transfer" : "walks of before the transfer"));
+    if (stepping_b && new_start <= old_end)
+      fail($sformatf("eight slots: a walk started in cycle %0d, before the walks in flight at the transfer ended in %0d",
+                     new_start, old_end));
+    if (stepping_b && new_start - sweep_end > bound)
+      fail($sformatf("eight slots: walks started again %0d cycles after the sweep, bound %0d", new_start - sweep_end, bound));
+    if (!stepping_b && new_start >= old_end)
+      fail("eight slots: the A stepping started no walk before the walks in flight at the transfer had ended");
+
+    // the later walks filled, those in flight at the transfer did not
+    for (int k = 0; k < 8; k++) begin
+      walk_reads(old_base + 36'(k), reads);
+      if (stepping_b == (reads == 0))
+        fail($sformatf("eight slots: a page walked across the transfer %0s", stepping_b ? "was filled" : "was not filled"));
+    end
+    for (int k = 88; k < 96; k++) begin
+      walk_reads(new_base + 36'(k), reads);
+      if (reads != 0)
+        fail("eight slots: a page walked after the suppression was not filled");
+    end
+  endtask
+
+  task automatic test_fill_window();
+    set_context(ctx1);
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    fill_walk_in_flight();
+    fill_two_walks();
+    fill_held_cache_fill();
+    fill_transfer_offsets();
+    fill_faulting_walk();
+    fill_idle_walker();
+    fill_eight_slots();
+    fill_core_reset();
+    $display("FIGURE fill_drain_cycles %0d", drain_worst);
+  endtask
+
+  // =========================================================================
+  // PWC_MISS
+  // =========================================================================
+
+  task automatic test_pwc_miss();
+    logic [35:0] base;
+    logic [35:0] final_page[logic [44:0]];
+    walk_span_t spans[$];
+    logic [31:0] value;
+    longint settled;
+    int reads;
+    int expected;
+
+    set_context(ctx1);
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+
+    // Bit 7 is written from byte 0 only
+    write_ctrl(CTRL_PWC_MISS | CTRL_COUNT_EN);
+    apb_expect(REG_CTRL, stepping_b ? 32'h81 : 32'h01);
+    apb_write(REG_CTRL, 32'h0, 4'b1110);
+    ctrl_settle();
+    apb_expect(REG_CTRL, stepping_b ? 32'h81 : 32'h01);
+    write_ctrl(32'hFFFF_FF7F);
+    apb_expect(REG_CTRL, 32'h03);
+    write_ctrl(32'h0);
+
+    // Cold walk, then walks of the same tables with bit 7 set and clear
+    expected = stepping_b ? FULL_WALK_READS : CACHED_WALK_READS;
+    base = fresh_pages(8);
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    wait_idle();
+    walk_reads(base, reads);
+    if (reads != FULL_WALK_READS)
+      fail($sformatf("pwc_miss: a cold walk made %0d reads, expected %0d", reads, FULL_WALK_READS));
+    write_ctrl(CTRL_PWC_MISS);
+    for (int k = 1; k < 4; k++) begin
+      walk_reads(base + 36'(k), reads);
+      if (reads != expected)
+        fail($sformatf("pwc_miss: a walk with bit 7 set made %0d reads, expected %0d", reads, expected));
+    end
+    $display("FIGURE pwc_miss_walk_reads %0d", reads);
+    write_ctrl(32'h0);
+    walk_reads(base + 36'd4, reads);
+    if (reads != CACHED_WALK_READS)
+      fail($sformatf("pwc_miss: a walk with bit 7 clear again made %0d reads, expected %0d", reads, CACHED_WALK_READS));
+    $display("FIGURE pwc_hit_walk_reads %0d", reads);
+
+    // Bit 7 set while walks are in flight: those started after the write has reached the core miss
+    base = fresh_pages(10);
+    for (int k = 0; k < 10; k++)
+      final_page[final_leaf(ctx1, base + 36'(k))] = base + 36'(k);
+    walk_reads(base, reads);
+    l2_latency_min = 30;
+    l2_latency_max = 50;
+    start_l2_log();
+    for (int k = 1; k < 6; k++)
+      void'(send(page_op(base + 36'(k), k % 2, 1)));
+    cycles(40);
+    write_ctrl(CTRL_PWC_MISS);
+    settled = cycle;
+    for (int k = 6; k < 10; k++)
+      void'(send(page_op(base + 36'(k), k % 2, 1)));
+    wait_idle();
+    l2_logging = 0;
+    split_walks(final_page, spans);
+    foreach (spans[i]) begin
+      if (spans[i].start > settled && spans[i].reads != expected)
+        fail($sformatf("pwc_miss: a walk begun after the write made %0d reads, expected %0d", spans[i].reads, expected));
+      if (spans[i].reads < CACHED_WALK_READS || spans[i].reads > FULL_WALK_READS)
+        fail($sformatf("pwc_miss: a walk in flight at the write made %0d reads", spans[i].reads));
+    end
+    if (spans.size() != 9)
+      fail($sformatf("pwc_miss: %0d walks found for 9 missed pages", spans.size()));
+    write_ctrl(32'h0);
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+
+    // rst_n alone keeps bit 7, and the core acts on it from its first walk
+    write_ctrl(CTRL_PWC_MISS | CTRL_COUNT_EN);
+    pulse_core_reset(8);
+    wait_open();
+    set_context(ctx1);
+    apb_expect(REG_CTRL, stepping_b ? 32'h81 : 32'h01);
+    base = fresh_pages(3);
+    walk_reads(base, reads);
+    walk_reads(base + 36'd1, reads);
+    if (reads != expected)
+      fail($sformatf("pwc_miss: after rst_n alone a walk made %0d reads, expected %0d", reads, expected));
+
+    // presetn alone clears it, and the core hits again within 12 pclk cycles
+    pulse_apb_reset(4);
+    repeat (12)
+      @(posedge pclk);
+    apb_expect(REG_CTRL, 32'h0);
+    walk_reads(base + 36'd2, reads);
+    if (reads != CACHED_WALK_READS)
+      fail($sformatf("pwc_miss: after presetn alone a walk made %0d reads, expected %0d", reads, CACHED_WALK_READS));
+  endtask
+
+
+  // =========================================================================
   // RANDOM
   // =========================================================================
 
@@ -3908,7 +4646,7 @@ module pigfish_vtu_tb;
   function automatic real test_watchdog_us(string name);
     case (name)
       "workload", "pages": return 40.0;
-      "invalidate", "resets", "registers", "replacement": return 400.0;
+      "invalidate", "resets", "registers", "replacement", "fill_window": return 400.0;
       default: return 200.0;
     endcase
   endfunction
@@ -3925,6 +4663,7 @@ module pigfish_vtu_tb;
     l2_spurious_pct = 0;
     req_gap_pct = 0;
     fill_disable_maybe = 0;
+    l2_held.delete();
     power_up();
   endtask
 
@@ -3966,6 +4705,8 @@ module pigfish_vtu_tb;
         "review": test_review();
         "random": test_random();
         "replacement": test_replacement();
+        "fill_window": test_fill_window();
+        "pwc_miss": test_pwc_miss();
         default: fail($sformatf("unknown test %0s", names[i]));
       endcase
     end
