@@ -64,3 +64,33 @@ respin final-b: $(FLOW_B)/final.odb $(FLOW_B)/final.gds
 layout-script:
 	START_DB=$(DB) CLOCK_TREE_BUILT=1 $(LAYOUT) $(SCRIPT)
 
+
+# DRC OF THE REROUTED WIRES
+# Sign-off's deck checks a draw of the die's windows. The tiles that hold the
+# respin's wires are listed with the draws (DRC_RUNS, drc folders of sign-off
+# runs) whose windows cover them, and the kit's deck runs on every such tile of
+# both layouts, where B may have no marker that A lacks.
+DRC_RUNS ?= $(BUILD)/signoff/pigfish_vtu_b/drc
+.PHONY: drc-tiles respin-drc respin-drc-fault
+drc-tiles:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_B)/final.def --nets $(FLOW_B)/reports/respin_nets.txt \
+		--out $(FLOW_B)/reports/drc_tiles.csv $(DRC_RUNS)
+
+respin-drc:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_B)/final.def --nets $(FLOW_B)/reports/respin_nets.txt \
+		--out $(FLOW_B)/reports/drc_tiles.csv $(DRC_RUNS) || [ $$? -eq 1 ]
+	$(PYTHON_EXE) scripts/respin_drc.py --tiles $(FLOW_B)/reports/drc_tiles.csv \
+		--deck $(PLATFORM_DIR)/drc/asap7.lydrc --top $(DESIGN_TOP) --work $(BUILD)/respin_drc \
+		--out $(FLOW_B)/reports/respin_drc.csv --jobs 2 $(FLOW_A)/final.gds $(FLOW_B)/final.gds
+
+# The rerouted-wire DRC must fail on a copy of B with a 0.010 um M2 wire drawn
+# in a tile that holds rerouted wires.
+respin-drc-fault:
+	@mkdir -p $(BUILD)/respin_drc_fault
+	$(PYTHON_EXE) tests/cases/drc_narrow_wire.py --top $(DESIGN_TOP) --at 25,75 $(FLOW_B)/final.gds $(BUILD)/respin_drc_fault/narrow.gds
+	printf 'tile_x_um,tile_y_um,nets,checked_by\n20,70,1,none\n' > $(BUILD)/respin_drc_fault/tiles.csv
+	@if $(PYTHON_EXE) scripts/respin_drc.py --tiles $(BUILD)/respin_drc_fault/tiles.csv --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+		--top $(DESIGN_TOP) --work $(BUILD)/respin_drc_fault/work --out $(BUILD)/respin_drc_fault/result.csv \
+		$(FLOW_A)/final.gds $(BUILD)/respin_drc_fault/narrow.gds; then \
+		echo "respin_drc passed a narrow M2 wire"; exit 1; \
+	else status=$$?; [ $$status -eq 1 ] && cat $(BUILD)/respin_drc_fault/result.csv; fi
