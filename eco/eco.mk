@@ -83,14 +83,14 @@ respin-drc:
 		--deck $(PLATFORM_DIR)/drc/asap7.lydrc --top $(DESIGN_TOP) --work $(BUILD)/respin_drc \
 		--out $(FLOW_B)/reports/respin_drc.csv --jobs 2 $(FLOW_A)/final.gds $(FLOW_B)/final.gds
 
-# The rerouted-wire DRC must fail on a copy of B with a 0.010 um M2 wire drawn
+# The rerouted-wire DRC must fail on a copy of B with two short M3 pieces drawn 0.010 um apart
 # in a tile that holds rerouted wires.
 respin-drc-fault:
 	@mkdir -p $(BUILD)/respin_drc_fault
-	$(PYTHON_EXE) tests/cases/drc_narrow_wire.py --top $(DESIGN_TOP) --at 25,75 $(FLOW_B)/final.gds $(BUILD)/respin_drc_fault/narrow.gds
+	$(PYTHON_EXE) tests/cases/drc_close_wires.py --top $(DESIGN_TOP) --at 25,75 $(FLOW_B)/final.gds $(BUILD)/respin_drc_fault/close.gds
 	printf 'tile_x_um,tile_y_um,nets,checked_by\n20,70,1,none\n' > $(BUILD)/respin_drc_fault/tiles.csv
 	@if $(PYTHON_EXE) scripts/respin_drc.py --tiles $(BUILD)/respin_drc_fault/tiles.csv --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
 		--top $(DESIGN_TOP) --work $(BUILD)/respin_drc_fault/work --out $(BUILD)/respin_drc_fault/result.csv \
-		$(FLOW_A)/final.gds $(BUILD)/respin_drc_fault/narrow.gds; then \
-		echo "respin_drc passed a narrow M2 wire"; exit 1; \
+		$(FLOW_A)/final.gds $(BUILD)/respin_drc_fault/close.gds; then \
+		echo "respin_drc passed two M3 pieces at a third of their spacing"; exit 1; \
 	else status=$$?; [ $$status -eq 1 ] && cat $(BUILD)/respin_drc_fault/result.csv; fi

@@ -8,6 +8,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # setup and hold slack of the paths through it in each mode and corner.
 set scenes {ff ss shift_ff shift_ss}
 set report [open $::env(FLOW_BUILD)/reports/respin_paths.csv w]
+puts $report "# written by flow/respin_report.tcl (make final-b) from the B layout and its parasitics; slack in ps"
 puts $report "net,length_um,[join [lmap scene $scenes {string cat setup_$scene}] ,],[join [lmap scene $scenes {string cat hold_$scene}] ,]"
 foreach name [split [string trim [read [open $::env(FLOW_BUILD)/reports/respin_nets.txt]]] \n] {
     set net [$block findNet $name]

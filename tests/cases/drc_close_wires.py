@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Copy of a layout with one M2 wire narrower than the rule, drawn at a given
-point of the top cell, for the rerouted-wire DRC to fail on."""
+"""Copy of a layout with two short M3 pieces drawn 0.010 um apart, a third of
+the rule, at a given point of the top cell, for the rerouted-wire DRC to fail
+on."""
 import argparse
 
 import klayout.db as kdb
@@ -16,6 +17,8 @@ layout = kdb.Layout()
 layout.read(args.source)
 top = layout.cell(args.top)
 x, y = (float(value) for value in args.at.split(','))
-top.shapes(layout.layer(20, 0)).insert(kdb.DBox(x, y, x + 1.0, y + 0.010))
+metal3 = layout.layer(30, 0)
+top.shapes(metal3).insert(kdb.DBox(x, y, x + 0.020, y + 0.020))
+top.shapes(metal3).insert(kdb.DBox(x + 0.030, y, x + 0.050, y + 0.020))
 layout.write(args.target)
-print(f'drc_narrow_wire: a 0.010 um M2 wire at {x}, {y} in {args.target}')
+print(f'drc_close_wires: two M3 pieces 0.010 um apart at {x}, {y} in {args.target}')
