@@ -12,7 +12,7 @@ The B stepping is a metal-only respin of the routed A database. Placement, clock
 
 The timing views of each stepping are written from its own routed database, one corner per session, with the functional SDC from which ``set_driving_cell`` is removed. With both corners loaded in one session, the fast view would take the slow clock-to-output and hide hold at the top. With the driving cell in the SDC, the timing model counts the driver's delay into every input arc, and the top would read hold better than it is.
 
-The A stepping holds 3,204 spare cells in 168 groups, among them 5 spare flops on ``clk`` and 4 on ``pclk``. The number of spare cells left after the B respin follows from the B respin.
+The A stepping holds 3,204 spare cells in 168 groups, among them 5 spare flops on ``clk`` and 4 on ``pclk``. The B respin uses 35 spare gates and three spare flops (runs record 012), so B leaves 2,989 spare gates in the 168 groups, with their tie cells, and 3 spare flops on ``clk`` beside the walker and 3 on ``pclk`` beside the APB registers. The groups near the walker (57, 58, 59, 76 and 41) and the APB registers (71 and 72) are partly used; ``runs/012/spares.csv`` lists what each change took.
 
 Placement and pins
 ------------------
