@@ -126,3 +126,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.3%
+   * - `012 <012_b_respin.rst>`_
+     - 842a85d, B from the layout of 011
+     - B respin, frozen and XOR pass
+     - +62.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,936
+     - 61.3%
