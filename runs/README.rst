@@ -132,7 +132,7 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - +62.4
      - 0
      - +7.8
-     - 0
+     - not reported (incremental)
      - 0
      - 9,936
      - 61.3%
