@@ -336,3 +336,104 @@ Bench tests that follow from the models. The stepping column gives the stepping 
    * - ``inv_second_while_suppressed_b``
      - B
      - a second invalidation transfers while ``fill_block_q`` is set by the first and an old walk is still in flight. The flag stays set until that walk ends, and no new walk starts in between
+
+Bench tests of the model cases
+------------------------------
+
+Every case of the list above has a directed test in the testbench. Both steppings run the same twelve runs, and the B list adds ``+stepping=b`` to each. A test of a B case therefore also runs on A, where it checks the A behaviour: fills of walks in flight are written after the sweep and walks start from its end. The flag itself is not visible at the ports, so the tests judge it by the L2 reads of later walks. A page that walks again was not written into the TLB, and a later walk that reads the host leaf of a guest table page found no cache entry for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 24 38
+
+   * - model case
+     - stepping
+     - bench run
+     - test
+   * - ``inv_during_walk_a``
+     - A
+     - ``+test=invalidate``
+     - ``inv_during_walk`` (exactly one stale hit)
+   * - ``inv_during_walk_b``
+     - B
+     - ``+test=invalidate``, ``+test=fill_window,pwc_miss``
+     - ``inv_during_walk``, ``fill_two_walks``, ``fill_walk_in_flight``
+   * - ``inv_held_cache_fill_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``inv_held_cache_fill``
+   * - ``inv_join_closed_walk``
+     - A, B
+     - ``+test=invalidate``
+     - ``protocol_cases``
+   * - ``inv_idle_walker_marked_page_b``
+     - B
+     - ``+test=review``, ``+test=fill_window,pwc_miss``
+     - ``miss_before_invalidation`` (S2), ``fill_transfer_offsets``
+   * - ``two_walks_one_page``
+     - A, B
+     - ``+test=invalidate``
+     - ``protocol_cases``
+   * - ``xlat_stall_parked_groups``
+     - A, B
+     - ``+test=stalls``
+     - ``xlat_stall_parked_groups``
+   * - ``parked_contexts_full``
+     - A, B
+     - ``+test=stalls``
+     - ``parked_contexts_full``
+   * - ``fill_return_hole``
+     - A, B
+     - ``+test=review``
+     - ``faults_under_hits`` (S3)
+   * - ``ctx_change_first_cycles``
+     - A, B
+     - ``+test=context``
+     - ``ctx_change_first_cycles``
+   * - ``reset_during_walk``
+     - A, B
+     - ``+test=registers,resets``
+     - ``reset_during_walk``
+   * - ``inv_alloc_before_transfer_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``fill_transfer_offsets``
+   * - ``inv_all_slots_busy_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``fill_eight_slots``
+   * - ``inv_waiting_cache_fill_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``inv_waiting_cache_fill``
+   * - ``inv_walk_ends_at_transfer_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``inv_walk_ends_at_transfer``
+   * - ``inv_second_while_suppressed_b``
+     - B
+     - ``+test=fill_window,pwc_miss``
+     - ``inv_second_while_suppressed``
+
+Three tests step one event a cycle at a time against the transfer, because the cycle that matters lies inside the unit:
+
+* ``fill_transfer_offsets`` moves the transfer from 3 to 12 cycles after the op's acceptance. A walk begun before the transfer makes its first read before the transfer or 3 cycles after ``req_ready`` returns, and a walk held by the transfer 5 to 9 cycles after it. The walk of a missed page starts 9 cycles after acceptance, so the transfer 10 cycles after acceptance is the one that follows the walk's start by one cycle. On B its TLB and cache fills are dropped, and the transfer one cycle earlier leaves both written.
+* ``inv_waiting_cache_fill`` moves the answer of a table read from 7 cycles before the transfer to 1 after it. On B the fill of an answer 3 cycles before the transfer is written, and the fill of an answer 2 cycles before it, which waits in its register in the ``inv_ready`` cycle, is dropped.
+* ``inv_walk_ends_at_transfer`` moves the faulting answer from 4 cycles before the transfer to 3 after it. In every round the miss behind the invalidation makes its first read 15 cycles after acceptance, as on a quiet unit, and its fill is written.
+
+``inv_held_cache_fill`` does not tell the steppings apart on the RTL. The fill held over the first sweep is written in the one cycle between the first sweep and the second ``inv_ready``, because ``inv_ready`` rises only once the sweep has ended, and the second sweep then removes it. The test still requires that B misses the cache and gets the new translation. The cache gate of the flag is judged by ``fill_walk_in_flight``, ``fill_transfer_offsets``, ``inv_waiting_cache_fill`` and ``fill_eight_slots``.
+
+We ran the ``fill_window,pwc_miss`` run on three copies of the B RTL, each with one part of the change taken out. Each copy fails the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - taken out
+     - tests that fail
+   * - the flag gates the cache fill
+     - ``fill_walk_in_flight``, ``fill_transfer_offsets``, ``inv_waiting_cache_fill``, ``fill_eight_slots``
+   * - a walk started in the cycle before the transfer sets the flag (the copy sets it from the busy slots of two cycles earlier)
+     - ``fill_transfer_offsets``
+   * - the flag holds walk allocation
+     - ``fill_two_walks``, ``inv_second_while_suppressed``, ``fill_eight_slots``

@@ -2187,12 +2187,75 @@ module pigfish_vtu_tb;
   // BACK-PRESSURE
   // =========================================================================
 
+  // xlat_stall_parked_groups: multi-group hit ops back to back while the port is stalled.
+  // The first beat is held at the port 5 cycles after acceptance and the next ones queue
+  // behind it, so acceptance must stop within STALL_SETTLE cycles of the stall.
+  localparam int STALL_SETTLE = 8;
+
+  task automatic xlat_stall_parked_groups();
+    longint stall_start;
+    int ready_late;
+    int accepted_late;
+
+    set_context(ctx1);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 14; i++)
+        void'(send(round % 2 == 0 ? hit_op(8) : make_op({REGION_E + 36'($urandom_range(0, 192)), 12'h0}, 4096, 16 + 16 * (i % 3), 3)));
+      cycles(10 + round);
+      repeat (300)
+        xlat_plan.push_back(0);
+      @(posedge clk);
+      stall_start = cycle;
+      ready_late = 0;
+      accepted_late = 0;
+      while (xlat_plan.size() > 0) begin
+        @(posedge clk);
+        if (cycle > stall_start + STALL_SETTLE && req_ready === 1'b1) begin
+          ready_late++;
+          if (presented)
+            accepted_late++;
+        end
+      end
+      wait_idle();
+      if (ready_late != 0)
+        fail($sformatf("xlat_stall_parked_groups: req_ready high in %0d cycles of a 300-cycle stall, %0d of them with an op presented",
+                       ready_late, accepted_late));
+    end
+  endtask
+
+  // parked_contexts_full: two ops of 16 groups are parked behind a stalled port, and a
+  // third multi-group op may take GEN only after one of them has left it
+  task automatic parked_contexts_full();
+    longint serials[3];
+    longint first_third;
+
+    set_context(ctx1);
+    for (int round = 0; round < 4; round++) begin
+      repeat (40 + 20 * round)
+        xlat_plan.push_back(0);
+      serials[0] = send(make_op({REGION_E + 36'(64 * round), 12'h0}, 4096, 64, 3), 1);
+      serials[1] = send(make_op({REGION_E + 36'(64 * round + 256), 12'h0}, 4096, 64, 3), 1);
+      serials[2] = send(make_op({REGION_E + 36'(64 * round + 8), 12'h0}, 4096, 8, 3), 1);
+      wait_idle();
+      first_third = finished[serials[2]].first_seen;
+      if (done_serial[serials[0]] > first_third && done_serial[serials[1]] > first_third)
+        fail($sformatf("parked_contexts_full: the third op reached the port in cycle %0d, before either parked op had ended (%0d, %0d)",
+                       first_third, done_serial[serials[0]], done_serial[serials[1]]));
+      if (!finished[serials[2]].known_hit)
+        fail("parked_contexts_full: the third op was not a known hit, so its latency went unchecked");
+      foreach (serials[i])
+        finished.delete(serials[i]);
+    end
+  endtask
+
   task automatic test_stalls();
     int lengths[$];
     int peak;
 
     set_context(ctx1);
     warm_region_e();
+    xlat_stall_parked_groups();
+    parked_contexts_full();
 
     // Random back-pressure on hits and misses
     xlat_ready_pct = 50;
@@ -2405,7 +2468,7 @@ module pigfish_vtu_tb;
   endtask
 
   // A walk in flight across an invalidation
-  task automatic erratum_case();
+  task automatic inv_during_walk();
     logic [35:0] slow;
     logic [35:0] resident_page;
     logic [44:0] leaf;
@@ -2582,9 +2645,9 @@ module pigfish_vtu_tb;
     l2_latency_max = 10;
     walk_reads_of(leaf, reads);
     if (reads < 2)
-      fail($sformatf("join_after_inv: the guest leaf was read %0d times for two walks", reads));
+      fail($sformatf("inv_join_closed_walk: the guest leaf was read %0d times for two walks", reads));
     if (finished[serial].got[0] !== current_xlat(ctx1, first))
-      fail("join_after_inv: the op after the invalidation got a translation from before it");
+      fail("inv_join_closed_walk: the op after the invalidation got a translation from before it");
 
     // Two walks of one page around its fill; the TLB then holds it once
     for (int offset = 0; offset < 12; offset++) begin
@@ -2640,7 +2703,7 @@ module pigfish_vtu_tb;
         end
     end
 
-    erratum_case();
+    inv_during_walk();
     protocol_cases();
 
     // Invalidations right behind hit ops, back to back and with traffic
@@ -2672,6 +2735,53 @@ module pigfish_vtu_tb;
   // =========================================================================
   // CONTEXT
   // =========================================================================
+
+  // ctx_change_first_cycles: ops on the link in the first two cycles of ctx_valid
+  // while a walk runs. The context transfers only after the walk and its fill.
+  task automatic ctx_change_first_cycles();
+    logic [35:0] page;
+    longint serials[3];
+    int reads;
+    int old_context;
+
+    old_context = 0;
+    for (int round = 0; round < 4; round++) begin
+      page = REGION_E + 36'(400 + round);
+      set_context(ctx1);
+      invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+      wait_idle();
+      warm_region_e(64);
+      l2_latency_min = 40;
+      l2_latency_max = 60;
+      serials[0] = send(page_op(page, 0, 1), 1);
+      cycles(30 + 7 * round);
+      serials[1] = send(page_op(REGION_E + 36'(round), 0, 1), 1);
+      serials[2] = send(page_op(REGION_E + 36'(round + 8), 1, 1), 1);
+      ctx_with_op = 1;
+      set_context(ctx3);
+      wait_idle();
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      for (int i = 1; i < 3; i++)
+        if (finished[serials[i]].ctx == ctx1)
+          old_context++;
+      if (finished[serials[1]].ctx != ctx1)
+        fail("ctx_change_first_cycles: the op on the link as ctx_valid rose was not taken in the old context");
+
+      // the fill was written under the old context only
+      walk_reads(page, reads);
+      if (reads == 0)
+        fail("ctx_change_first_cycles: the new context hit the old context's fill");
+      set_context(ctx1);
+      walk_reads(page, reads);
+      if (reads != 0)
+        fail("ctx_change_first_cycles: the walk in flight at the change was not filled before the transfer");
+      foreach (serials[i])
+        finished.delete(serials[i]);
+    end
+    $display("ctx_change_first_cycles: %0d of 8 ops on the link in the first two cycles taken in the old context",
+             old_context);
+  endtask
 
   task automatic test_context();
     int first_cycle;
@@ -2745,6 +2855,7 @@ module pigfish_vtu_tb;
       void'(send(random_op(0)));
     set_context(ctx3);
     wait_idle();
+    ctx_change_first_cycles();
   endtask
 
   // =========================================================================
@@ -3003,6 +3114,45 @@ module pigfish_vtu_tb;
       fail($sformatf("reset %0d at offset %0d: %0d hits for a repeated op", which, offset, now[0] - start[0]));
   endtask
 
+  // reset_during_walk: rst_n just after one walk's last answer, with another walk's read
+  // outstanding. The reference drops both ops, and each page walks again afterwards.
+  task automatic reset_during_walk();
+    logic [35:0] pages[2];
+    logic [44:0] last_read[2];
+    int id;
+    int reads;
+
+    write_ctrl(32'h0);
+    for (int round = 0; round < 4; round++) begin
+      set_context(ctx1);
+      l2_latency_min = 2;
+      l2_latency_max = 6;
+      pages[0] = fresh_pages(2);
+      pages[1] = pages[0] + 36'd1;
+      for (int i = 0; i < 2; i++)
+        last_read[i] = final_leaf(ctx1, pages[i]);
+      l2_held[last_read[1]] = 1;
+      start_l2_log();
+      void'(send(page_op(pages[1])));
+      wait_read_outstanding(last_read[1], id);
+      void'(send(page_op(pages[0])));
+      wait_read_outstanding(last_read[0], id);
+      while (l2_slot[id].busy)
+        @(posedge clk);
+      cycles(round);
+      l2_logging = 0;
+      pulse_core_reset(8);
+      l2_held.delete();
+      wait_open();
+      set_context(ctx1);
+      for (int i = 0; i < 2; i++) begin
+        walk_reads(pages[i], reads);
+        if (reads == 0)
+          fail($sformatf("reset_during_walk: page %0d hit after rst_n", i));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] earlier[4];
     logic [31:0] now[4];
@@ -3125,6 +3275,7 @@ module pigfish_vtu_tb;
           fill_disable_maybe = 0;
       end
     fill_disable_maybe = 0;
+    reset_during_walk();
   endtask
 
   // =========================================================================
@@ -4127,7 +4278,7 @@ module pigfish_vtu_tb;
 
   // inv_held_cache_fill_b: a table read answered in the window of one
   // invalidation, the table moved, and a second invalidation right behind
-  task automatic fill_held_cache_fill();
+  task automatic inv_held_cache_fill();
     logic [35:0] base;
     logic [35:0] neighbour;
     logic [35:0] table_gpa;
@@ -4193,17 +4344,20 @@ module pigfish_vtu_tb;
     int gap[10];
     int first_read[10];
     bit written[10];
+    bit cached[10];
     bit begun[10];
+    logic [44:0] table_read;
     int soonest;
     int last_held;
     int first_begun;
 
-    base = fresh_pages(11);
-    walk_reads(base + 36'd10, reads);
+    base = fresh_pages(21);
+    walk_reads(base + 36'd20, reads);
+    table_read = table_leaf(ctx1, base, 0);
     for (int offset = 0; offset < 10; offset++) begin
-      inv_at_offset.kind = 3'd2;
-      inv_at_offset.vmid = ctx3.vmid;
-      inv_at_offset.asid = ctx3.asid;
+      inv_at_offset.kind = 3'd1;
+      inv_at_offset.vmid = ctx1.vmid;
+      inv_at_offset.asid = ctx1.asid;
       inv_at_offset.vpn = '0;
       inv_offset = offset;
       start_l2_log();
@@ -4214,6 +4368,11 @@ module pigfish_vtu_tb;
       l2_logging = 0;
       gap[offset] = int'(inv_transfer_cycle - finished[serial].accepted);
       first_read[offset] = int'(l2_log_cycle[0] - inv_sweep_end);
+      start_l2_log();
+      void'(send(page_op(base + 36'(offset + 10), 0, 0)));
+      wait_idle();
+      l2_logging = 0;
+      cached[offset] = !was_read(table_read);
       walk_reads(base + 36'(offset), reads);
       written[offset] = reads == 0;
       finished.delete(serial);
@@ -4231,12 +4390,14 @@ module pigfish_vtu_tb;
         first_begun = gap[i];
       if (!begun[i] && gap[i] > last_held)
         last_held = gap[i];
-      $display("transfer %0d cycles after acceptance: first read %0d cycles after req_ready, walk %0s, fill %0s", gap[i],
-               first_read[i], begun[i] ? "begun before the transfer" : "held by it", written[i] ? "written" : "suppressed");
-      if (stepping_b && written[i] == begun[i])
-        fail($sformatf("transfer %0d cycles after acceptance: a walk %0s the transfer had its fill %0s", gap[i],
-                       begun[i] ? "begun before" : "held by", written[i] ? "written" : "suppressed"));
-      if (!stepping_b && !written[i])
+      $display("transfer %0d cycles after acceptance: first read %0d cycles after req_ready, walk %0s, TLB fill %0s, cache fill %0s",
+               gap[i], first_read[i], begun[i] ? "begun before the transfer" : "held by it",
+               written[i] ? "written" : "suppressed", cached[i] ? "written" : "suppressed");
+      if (stepping_b && (written[i] != !begun[i] || cached[i] != !begun[i]))
+        fail($sformatf("transfer %0d cycles after acceptance: a walk %0s the transfer had its TLB fill %0s and its cache fill %0s",
+                       gap[i], begun[i] ? "begun before" : "held by", written[i] ? "written" : "suppressed",
+                       cached[i] ? "written" : "suppressed"));
+      if (!stepping_b && (!written[i] || !cached[i]))
         fail($sformatf("transfer %0d cycles after acceptance: the A stepping suppressed a fill", gap[i]));
     end
     if (last_held < 0 || first_begun == 1000 || first_begun != last_held + 1)
@@ -4314,6 +4475,204 @@ module pigfish_vtu_tb;
     end
   endtask
 
+  // An invalidation of another VM, which leaves ctx1's entries alone, with
+  // inv_valid rising in a set cycle
+  task automatic foreign_invalidation(longint rise);
+    inv_at_offset.kind = 3'd2;
+    inv_at_offset.vmid = ctx3.vmid;
+    inv_at_offset.asid = ctx3.asid;
+    inv_at_offset.vpn = '0;
+    inv_due_cycle = rise;
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // Releases a held read and gives the cycle of its answer
+  task automatic release_read(logic [44:0] address, int id, output longint answered);
+    l2_held.delete(address);
+    while (l2_slot[id].busy && l2_slot[id].address == address)
+      @(posedge clk);
+    answered = l2_answered_by_id[id];
+  endtask
+
+  // Cycles from inv_valid rising to the transfer, with one walk waiting on the L2
+  task automatic transfer_delay(output int delay);
+    logic [35:0] page;
+    logic [44:0] address;
+    longint rise;
+    int id;
+    int target;
+
+    page = fresh_pages(1);
+    address = final_leaf(ctx1, page);
+    l2_held[address] = 1;
+    void'(send(page_op(page, 0, 0)));
+    wait_read_outstanding(address, id);
+    target = inv_transferred + 1;
+    rise = cycle + 20;
+    foreign_invalidation(rise);
+    wait_link("invalidation", target, 1);
+    delay = int'(inv_transfer_cycle - rise);
+    l2_held.delete(address);
+    wait_idle();
+  endtask
+
+  // inv_waiting_cache_fill_b: the host leaf of a level-0 table is answered one
+  // cycle later each round around the transfer. A cache fill written before the
+  // window stays, and B writes none from the window on.
+  task automatic inv_waiting_cache_fill();
+    logic [35:0] page;
+    logic [44:0] table_read;
+    longint rise;
+    longint answered;
+    int delay;
+    int id;
+    int answer[9];
+    bit cached[9];
+    int last_written;
+    int first_dropped;
+
+    transfer_delay(delay);
+    last_written = -1000;
+    first_dropped = 1000;
+    for (int round = 0; round < 9; round++) begin
+      page = fresh_pages(2);
+      table_read = table_leaf(ctx1, page, 0);
+      l2_held[table_read] = 1;
+      void'(send(page_op(page, 0, 0)));
+      wait_read_outstanding(table_read, id);
+      rise = cycle + 20;
+      foreign_invalidation(rise);
+      wait_cycle(rise + delay + round - 8);
+      release_read(table_read, id, answered);
+      wait_idle();
+      answer[round] = int'(answered - inv_transfer_cycle);
+      start_l2_log();
+      void'(send(page_op(page + 36'd1, 0, 0)));
+      wait_idle();
+      l2_logging = 0;
+      cached[round] = !was_read(table_read);
+      $display("inv_waiting_cache_fill: table read answered %0d cycles after the transfer, cache fill %0s", answer[round],
+               cached[round] ? "written" : "suppressed");
+      if (cached[round] && answer[round] > last_written)
+        last_written = answer[round];
+      if (!cached[round] && answer[round] < first_dropped)
+        first_dropped = answer[round];
+    end
+    if (!stepping_b && first_dropped != 1000)
+      fail("inv_waiting_cache_fill: the A stepping dropped a cache fill");
+    if (stepping_b && (last_written == -1000 || first_dropped == 1000 || first_dropped != last_written + 1))
+      fail($sformatf("inv_waiting_cache_fill_b: cache fills written up to an answer %0d cycles after the transfer and dropped from %0d",
+                     last_written, first_dropped));
+  endtask
+
+  // inv_walk_ends_at_transfer_b: the only walk faults with its answer one cycle
+  // later each round around the transfer, and a miss presented right behind the
+  // transfer walks as soon as the sweep ends and fills
+  task automatic inv_walk_ends_at_transfer();
+    logic [35:0] page;
+    logic [35:0] miss;
+    logic [44:0] address;
+    logic [63:0] entry;
+    longint rise;
+    longint answered;
+    longint serial;
+    int delay;
+    int quiet;
+    int start;
+    int id;
+    int reads;
+
+    transfer_delay(delay);
+    miss = fresh_pages(1);
+    start_l2_log();
+    serial = send(page_op(miss, 0, 0), 1);
+    wait_idle();
+    l2_logging = 0;
+    quiet = int'(l2_log_cycle[0] - finished[serial].accepted);
+    finished.delete(serial);
+    for (int round = 0; round < 8; round++) begin
+      page = fresh_pages(1);
+      miss = fresh_pages(1);
+      address = mem.guest_entry_address(ctx1, page, 0);
+      entry = mem.read_word(address);
+      mem.write_word(address, entry & ~64'h1);
+      l2_held[address] = 1;
+      void'(send(page_op(page, 0, 0)));
+      wait_read_outstanding(address, id);
+      serial = next_serial++;
+      follow_invalidation(page_op(miss, 0, 0), serial);
+      start_l2_log();
+      rise = cycle + 20;
+      foreign_invalidation(rise);
+      wait_cycle(rise + delay + round - 5);
+      release_read(address, id, answered);
+      wait_serial(serial);
+      wait_idle();
+      l2_logging = 0;
+      start = -1;
+      foreach (l2_log_cycle[i])
+        if (start < 0 && l2_log_cycle[i] >= finished[serial].accepted)
+          start = int'(l2_log_cycle[i] - finished[serial].accepted);
+      $display("inv_walk_ends_at_transfer: fault answered %0d cycles after the transfer, the next miss read %0d cycles after acceptance (%0d on a quiet unit)",
+               int'(answered - inv_transfer_cycle), start, quiet);
+      if (start != quiet)
+        fail($sformatf("inv_walk_ends_at_transfer: the miss behind the invalidation read %0d cycles after acceptance, %0d on a quiet unit",
+                       start, quiet));
+      walk_reads(miss, reads);
+      if (reads != 0)
+        fail("inv_walk_ends_at_transfer: the miss behind the invalidation was not filled");
+      finished.delete(serial);
+    end
+  endtask
+
+  // inv_second_while_suppressed_b: a second invalidation while a walk of before
+  // the first is still in flight. No walk starts until that walk has ended.
+  task automatic inv_second_while_suppressed();
+    logic [35:0] base;
+    logic [44:0] last_read;
+    longint released;
+    int id;
+    int reads;
+    int early;
+
+    base = fresh_pages(2);
+    last_read = final_leaf(ctx1, base);
+    l2_held[last_read] = 1;
+    void'(send(page_op(base, 0, 0)));
+    wait_read_outstanding(last_read, id);
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    wait_sweep_end();
+    invalidate(3'd1, ctx1.vmid, 16'h0, 36'h0);
+    wait_sweep_end();
+    start_l2_log();
+    void'(send(page_op(base + 36'd1, 0, 0)));
+    cycles(150);
+    released = cycle;
+    l2_held.delete(last_read);
+    wait_idle();
+    l2_logging = 0;
+    early = 0;
+    foreach (l2_log_cycle[i])
+      if (l2_log_cycle[i] < released)
+        early++;
+    $display("inv_second_while_suppressed: %0d reads of a later miss before the walk of before both invalidations ended", early);
+    if (stepping_b && early != 0)
+      fail("inv_second_while_suppressed_b: a walk started after the second invalidation while a walk of before the first was in flight");
+    if (!stepping_b && early == 0)
+      fail("inv_second_while_suppressed: the A stepping held a walk after the sweep");
+    walk_reads(base, reads);
+    if (stepping_b == (reads == 0))
+      fail($sformatf("inv_second_while_suppressed: the walk in flight at both transfers was %0s",
+                     stepping_b ? "written" : "not written"));
+    walk_reads(base + 36'd1, reads);
+    if (reads != 0)
+      fail("inv_second_while_suppressed: the walk after the suppression was not filled");
+  endtask
+
   // No walk in flight: the invalidation leaves fills written
   task automatic fill_idle_walker();
     logic [35:0] base;
@@ -4347,9 +4706,12 @@ module pigfish_vtu_tb;
     int reads;
     int new_walks;
     int inv_target;
+    logic [44:0] old_table;
+    bit old_table_read;
 
     old_base = fresh_pages(8);
     new_base = fresh_pages(96);
+    old_table = table_leaf(ctx1, old_base, 0);
     for (int k = 0; k < 8; k++)
       final_page[final_leaf(ctx1, old_base + 36'(k))] = old_base + 36'(k);
     for (int k = 0; k < 96; k++)
@@ -4386,8 +4748,11 @@ module pigfish_vtu_tb;
         transfer = inv_transfer_cycle;
         l2_held.delete(hold);
       end
-      if (transfer >= 0 && sweep_end < 0 && !inv_sweep_open)
+      if (transfer >= 0 && sweep_end < 0 && !inv_sweep_open) begin
         sweep_end = inv_sweep_end;
+        for (int k = 0; k < 8; k++)
+          void'(send(page_op(old_base + 36'(k), 0, 0)));
+      end
     end
     wait_idle();
     l2_logging = 0;
@@ -4415,7 +4780,7 @@ module pigfish_vtu_tb;
              transfer, sweep_end, old_end, new_start, new_walks, delay);
     $display("FIGURE fill_resume_cycles %0d", new_start - transfer);
     $display("FIGURE fill_resume_after_sweep_cycles %0d", new_start - sweep_end);
-    if (new_walks < 64 || old_end < 0)
+    if (new_walks < 72 || old_end < 0)
       fail($sformatf("eight slots: %0d later walks found, and %0s", new_walks,
                      old_end < 0 ? "no walk of before the transfer" : "walks of before the transfer"));
     if (stepping_b && new_start <= old_end)
@@ -4426,11 +4791,24 @@ module pigfish_vtu_tb;
     if (!stepping_b && new_start >= old_end)
       fail("eight slots: the A stepping started no walk before the walks in flight at the transfer had ended");
 
-    // the later walks filled, those in flight at the transfer did not
-    for (int k = 0; k < 8; k++) begin
-      walk_reads(old_base + 36'(k), reads);
-      if (stepping_b == (reads == 0))
-        fail($sformatf("eight slots: a page walked across the transfer %0s", stepping_b ? "was filled" : "was not filled"));
+    // Each page walked across the transfer walks again when presented after the
+    // sweep, since B wrote neither its TLB entry nor its table, nor let it join.
+    if (stepping_b) begin
+      for (int k = 0; k < 8; k++) begin
+        bit again;
+        again = 0;
+        foreach (spans[i])
+          if (spans[i].vpn == old_base + 36'(k) && spans[i].start > old_end)
+            again = 1;
+        if (!again)
+          fail($sformatf("eight slots: page %0d of the walks across the transfer did not walk again", k));
+      end
+      old_table_read = 0;
+      foreach (l2_log[i])
+        if (l2_log[i] == old_table && l2_log_cycle[i] > old_end)
+          old_table_read = 1;
+      if (!old_table_read)
+        fail("eight slots: the walks across the transfer wrote their level-0 table into the cache");
     end
     for (int k = 88; k < 96; k++) begin
       walk_reads(new_base + 36'(k), reads);
@@ -4445,8 +4823,11 @@ module pigfish_vtu_tb;
     l2_latency_max = 10;
     fill_walk_in_flight();
     fill_two_walks();
-    fill_held_cache_fill();
+    inv_held_cache_fill();
     fill_transfer_offsets();
+    inv_waiting_cache_fill();
+    inv_walk_ends_at_transfer();
+    inv_second_while_suppressed();
     fill_faulting_walk();
     fill_idle_walker();
     fill_eight_slots();
