@@ -73,10 +73,11 @@ driver net1085 INVx5_ASAP7_75t_L
 register ctrl_pwc_miss_n spare_apb_flop_0
 holds spare_apb_flop_0 {u_regs.ctrl_pwc_miss_q$_DFFE_PP_}
 spare spare_71_nand2x1_0 {A _031414_ B net1085 Y eco_ctrl_keep}
-# The port reaches the flop without an input register, so two XOR gates with
-# B on their tie, and an inverter pair, give it the hold delay of the others.
-spare spare_71_xor2x1_14 {A apb_pwdata[7] Y eco_pwdata7_a}
-spare spare_71_xor2x1_15 {A eco_pwdata7_a Y eco_pwdata7_b}
+# The port reaches the flop without an input register. A buffer takes it
+# first, as at every port, and an XOR gate with B on its tie and an inverter
+# pair give it the hold delay of the others.
+spare spare_71_bufx2_16 {A apb_pwdata[7] Y eco_pwdata7_a}
+spare spare_71_xor2x1_14 {A eco_pwdata7_a Y eco_pwdata7_b}
 spare spare_71_invx1_5 {A eco_pwdata7_b Y eco_pwdata7_n_1}
 spare spare_71_invx1_6 {A eco_pwdata7_n_1 Y eco_pwdata7_2}
 spare spare_71_invx1_4 {A eco_pwdata7_2 Y eco_pwdata7_n}
@@ -104,8 +105,9 @@ driver _023259_ INVx1_ASAP7_75t_L
 driver net9273 BUFx6f_ASAP7_75t_L
 # In shift mode clk and pclk are one tester clock, and the pclk tree is the
 # shorter one at FF, so the path from CTRL bit 7 needs hold delay. It takes
-# four spare buffers and two inverter pairs, with the wire between two groups.
-spare spare_71_bufx2_16 {A ctrl_pwc_miss_n Y eco_ctrl_pwc_miss_n_1}
+# three spare buffers, an XOR gate with B on its tie and two inverter pairs,
+# with the wire between two groups.
+spare spare_71_xor2x1_15 {A ctrl_pwc_miss_n Y eco_ctrl_pwc_miss_n_1}
 spare spare_71_bufx2_17 {A eco_ctrl_pwc_miss_n_1 Y eco_ctrl_pwc_miss_n_2}
 spare spare_71_invx1_7 {A eco_ctrl_pwc_miss_n_2 Y eco_ctrl_pwc_miss_a}
 spare spare_72_invx1_7 {A eco_ctrl_pwc_miss_a Y eco_ctrl_pwc_miss_n_b}
