@@ -329,4 +329,4 @@ In all, 35 spare gates and three spare flops are used (runs record 012 lists eac
      - 71 and 72 (x 6.5 to 21.5 um, y 78.6 to 79.4 um), APB flop 0, shadow flop 0
      - 30 um (52 um to the flops' scan neighbours)
 
-In shift mode ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is the shorter at FF, so the new path from CTRL bit 7 to its shadow needs hold delay that no new cell may give. On A, the same path from ``FILL_DIS`` reads +43.9 ps at FF in shift with seven hold buffers, and about -49 ps without them. The B path takes four spare buffers and two inverter pairs, with the wire between groups 71 and 72, and reads +16.3 ps. The path from ``apb_pwdata[7]``, which has no input register, takes two XOR2 with one input on their tie and an inverter pair, and reads +30.2 ps.
+In shift mode ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is the shorter at FF, so the new path from CTRL bit 7 to its shadow needs hold delay that no new cell may give. On A, the same path from ``FILL_DIS`` reads +43.9 ps at FF in shift with seven hold buffers, and about -49 ps without them. The B path takes an XOR2 with one input on its tie, three spare buffers and two inverter pairs, with the wire between groups 71 and 72, and reads +23.6 ps. The path from ``apb_pwdata[7]``, which has no input register, takes a spare buffer first, as every port has one, then an XOR2 with one input on its tie and an inverter pair, and reads +25.9 ps.
