@@ -81,7 +81,7 @@ respin-drc:
 		--out $(FLOW_B)/reports/drc_tiles.csv $(DRC_RUNS) || [ $$? -eq 1 ]
 	$(PYTHON_EXE) scripts/respin_drc.py --tiles $(FLOW_B)/reports/drc_tiles.csv \
 		--deck $(PLATFORM_DIR)/drc/asap7.lydrc --top $(DESIGN_TOP) --work $(BUILD)/respin_drc \
-		--out $(FLOW_B)/reports/respin_drc.csv --jobs 2 $(FLOW_A)/final.gds $(FLOW_B)/final.gds
+		--out $(FLOW_B)/reports/respin_drc.csv --jobs 3 $(FLOW_A)/final.gds $(FLOW_B)/final.gds
 
 # The rerouted-wire DRC must fail on a copy of B with two short M3 pieces drawn 0.010 um apart
 # in a tile that holds rerouted wires.
