@@ -1,7 +1,7 @@
 Run 012: the B stepping as a metal-only respin
 =============================================
 
-The B layout was made from A's routed database (``make final``, layout of run 011) by the respin stage (``make final-b``, ``flow/respin.tcl``) with the rewiring file ``eco/rewire_b.tcl`` of commit 842a85d. The stage joins 35 spare gates and three spare flops to the nets that the patch ``eco/stepping_b.patch`` needs, moves 23 pins of the A netlist (six by name, and the loads of two nets), and routes the 74 touched nets again. The run took 41 s on 8 threads, and the GDS merge another minute.
+The B layout was made from A's routed database (``make final``, layout of run 011) by the respin stage (``make final-b``, ``flow/respin.tcl``) with the rewiring file ``eco/rewire_b.tcl`` of commit a728b1c. The stage joins 35 spare gates and three spare flops to the nets that the patch ``eco/stepping_b.patch`` needs, moves 23 pins of the A netlist (six by name, and the loads of two nets), and routes the 74 touched nets again. The run took 41 s on 8 threads, and the GDS merge another minute.
 
 What the respin changed
 -----------------------
@@ -45,28 +45,28 @@ Slack of the rewired nets
      - worst setup
      - worst hold
    * - func, SS
-     - +100.3 ps (``eco_fill_block``, 57.9 um)
+     - +100.2 ps (``eco_fill_block``, 57.9 um)
      - +43.4 ps
    * - func, FF
      - +463.5 ps
      - +17.0 ps (``_009789_``, the cache hit register)
    * - shift, SS
-     - +5,804.7 ps
+     - +5,814.0 ps
      - +43.4 ps
    * - shift, FF
-     - +5,886.0 ps
-     - +16.3 ps (the CTRL bit 7 to shadow chain)
+     - +5,891.1 ps
+     - +17.0 ps (``_009789_``); the CTRL bit 7 to shadow chain +23.6 ps
 
-The first respin had two hold misses at FF: the path from ``apb_pwdata[7]``, which has no input register, read -7.2 ps, and the new CTRL-to-shadow path in shift read +6.2 ps. An inverter pair and then two XOR2 with one input on their tie went ahead of the port's inverter (+30.2 ps), and a second inverter pair between groups 71 and 72 went into the shadow chain (+16.3 ps). The whole layout's hold at FF is then +7.8 ps in the flow's report, as A's, and setup at SS is unchanged (+62.4 ps in the flow's report).
+The first respin had two hold misses at FF: the path from ``apb_pwdata[7]``, which has no input register, read -7.2 ps, and the new CTRL-to-shadow path in shift read +6.2 ps. Delay went into both from spares, and a first whole run of B then failed the electrical check, because the port met an XOR gate with no buffer (``port_buffers``). In the final rewiring the port takes a spare buffer first, then an XOR2 with one input on its tie and an inverter pair (+25.9 ps at FF), and the shadow chain takes an XOR2, three buffers and two inverter pairs, with the wire between groups 71 and 72 (+23.6 ps at FF in shift). The whole layout's hold at FF is then +7.8 ps in the flow's report, as A's, and setup at SS is unchanged (+62.4 ps in the flow's report).
 
 DRC of the rerouted wires
 -------------------------
 
-The sign-off command's DRC checks a draw of 108 of the die's 540 windows. Five draws were run on B (the default and ``--seed`` 2 to 5, ``--only drc``), each passing 3 of 3 items. Of the 27 tiles of 10 um that hold rerouted wires, the windows of these draws hold the centres of 21 (``012/drc_tiles.csv``, ``scripts/drc_windows.py``, which takes a window as the box that its via layers share). Six tiles were in no draw, among them the tile at x 0 to 10 um and y 70 to 80 um, which holds 28 of the rewired nets.
+The sign-off command's DRC checks a draw of 108 of the die's 540 windows. On the final B layout, the draw of the whole run (run 013) holds the centres of 12 of the 27 tiles of 10 um that hold rerouted wires (``012/drc_tiles.csv``, written by ``scripts/drc_windows.py``, which takes a window as the box that its via layers share). Four more draws (``--seed`` 2 to 5, ``--only drc``, each 3 of 3 items passed) were made on the first B layout, whose wiring differed only in the spares of group 71; with the default draw they held 21 of the 27 tiles. The tile at x 0 to 10 um and y 70 to 80 um, which holds 28 of the rewired nets, was in none of the draws.
 
-To cover every tile, the kit's KLayout deck ran on each of the 27 tiles of both layouts (``make respin-drc``, ``scripts/respin_drc.py``). The deck marks 14 rules on any routed tile of this kit, A's too, which is why the sign-off command does not judge them. B has no marker of a rule that A's tiles lack; in 15 tiles B has one to five more markers than A in two of those 14 rules (``V5.M6.AUX.2``, ``M4.S.5``), listed in ``012/drc_tiles_kit_deck.csv``. The check failed as it should on a copy of B with two M3 pieces drawn at a third of their spacing (``make respin-drc-fault``: M3.S.2, M3.S.4-5 and M3.S.6 marked).
+To cover every tile, the kit's KLayout deck ran on each of the 27 tiles of both layouts (``make respin-drc``, ``scripts/respin_drc.py``). The deck marks 14 rules on any routed tile of this kit, A's too, which is why the sign-off command does not judge them. On the final B layout, B has no marker of a rule that A's tiles lack; in 18 tiles B has one to five more markers than A in three of those 14 rules (``V5.M6.AUX.2``, ``M4.S.4``, ``M4.S.5``), listed in ``012/drc_tiles_kit_deck.csv``. The check failed as it should on a copy of B with two M3 pieces drawn at a third of their spacing (``make respin-drc-fault``: M3.A.1, M3.S.2, M3.S.4-5 and M3.S.6 marked).
 
 Not checked here
 ----------------
 
-The whole sign-off of B follows in the release record. The six tiles outside the draws rest on the kit deck's differential run, not on the sign-off command's deck.
+The whole sign-off of B is run 013. The 15 tiles outside the final layout's draw rest on the kit deck's differential run, not on the sign-off command's deck.

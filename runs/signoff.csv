@@ -18,3 +18,28 @@ pigfish_vtu,setup_slack_ns,0.073131
 pigfish_vtu,synth_cells,54950
 pigfish_vtu,timed_endpoints,53982
 pigfish_vtu,wire_length_um,543511
+pigfish_vtu_b,bench_credit_loop_cycles,1
+pigfish_vtu_b,bench_cycles,9386
+pigfish_vtu_b,bench_fill_drain_cycles,8
+pigfish_vtu_b,bench_fill_resume_after_sweep_cycles,175
+pigfish_vtu_b,bench_fill_resume_cycles,435
+pigfish_vtu_b,bench_first_page_cycles,5
+pigfish_vtu_b,bench_hit_pages_per_kcycle,3937
+pigfish_vtu_b,bench_lanes,4
+pigfish_vtu_b,bench_miss_walk_start_cycles,9
+pigfish_vtu_b,bench_pwc_hit_walk_reads,8
+pigfish_vtu_b,bench_pwc_miss_walk_reads,24
+pigfish_vtu_b,cell_area_um2,9935.86
+pigfish_vtu_b,core_area_um2,50254.1
+pigfish_vtu_b,die_area_um2,50254.1
+pigfish_vtu_b,excepted_endpoints,304
+pigfish_vtu_b,exceptions,10
+pigfish_vtu_b,hit_pages_per_lane_kcycle,984.25
+pigfish_vtu_b,hold_slack_ns,0.007482
+pigfish_vtu_b,max_delays_ns,0.9
+pigfish_vtu_b,period_ns,0.9
+pigfish_vtu_b,power_mw,190.842
+pigfish_vtu_b,setup_slack_ns,0.073131
+pigfish_vtu_b,synth_cells,55912
+pigfish_vtu_b,timed_endpoints,53988
+pigfish_vtu_b,wire_length_um,543824

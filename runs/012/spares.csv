@@ -15,8 +15,8 @@ cache fill,spare_57_aoi22x1_8,AOI22x1_ASAP7_75t_L,36.180,63.720,3.5,remap10325
 forced cache miss,spare_41_invx1_7,INVx1_ASAP7_75t_L,35.316,50.220,39.1,hold12020
 forced cache miss,spare_41_ao22x1_13,AO22x1_ASAP7_75t_L,35.910,49.950,15.9,_075348_
 ctrl bit 7,spare_71_nand2x1_0,NAND2x1_ASAP7_75t_L,6.966,79.110,9.2,_078458_
+ctrl bit 7,spare_71_bufx2_16,BUFx2_ASAP7_75t_L,6.696,79.110,0.0,
 ctrl bit 7,spare_71_xor2x1_14,XOR2x1_ASAP7_75t_L,7.614,79.110,0.0,
-ctrl bit 7,spare_71_xor2x1_15,XOR2x1_ASAP7_75t_L,8.370,78.840,0.0,
 ctrl bit 7,spare_71_invx1_5,INVx1_ASAP7_75t_L,6.696,78.570,0.0,
 ctrl bit 7,spare_71_invx1_6,INVx1_ASAP7_75t_L,6.858,78.570,0.0,
 ctrl bit 7,spare_71_invx1_4,INVx1_ASAP7_75t_L,6.480,78.840,0.0,
@@ -26,7 +26,7 @@ ctrl read,spare_71_nor2x1_2,NOR2x1_ASAP7_75t_L,6.642,78.840,7.0,u_regs.address_q
 ctrl read,spare_71_nor2x1_3,NOR2x1_ASAP7_75t_L,6.966,78.840,4.5,_073953_
 ctrl read,spare_71_nand2x1_1,NAND2x1_ASAP7_75t_L,7.290,79.110,0.0,
 ctrl read,spare_71_oai22x1_11,OAI22x1_ASAP7_75t_L,7.830,78.840,5.0,u_regs.read_data_q[7]$_DFF_P_
-ctrl shadow,spare_71_bufx2_16,BUFx2_ASAP7_75t_L,6.696,79.110,0.0,
+ctrl shadow,spare_71_xor2x1_15,XOR2x1_ASAP7_75t_L,8.370,78.840,0.0,
 ctrl shadow,spare_71_bufx2_17,BUFx2_ASAP7_75t_L,7.560,79.380,0.0,
 ctrl shadow,spare_71_invx1_7,INVx1_ASAP7_75t_L,7.020,78.570,0.0,
 ctrl shadow,spare_72_invx1_7,INVx1_ASAP7_75t_L,21.060,78.840,0.0,
