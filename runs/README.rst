@@ -136,3 +136,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.3%
+   * - `013 <013_b_signoff.rst>`_
+     - a728b1c, B of run 012
+     - B whole sign-off, PASS
+     - (+73.1)
+     - 0
+     - (+7.5)
+     - not reported (incremental)
+     - 0
+     - 9,936
+     - 61.3%
