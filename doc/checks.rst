@@ -239,6 +239,57 @@ The first lines of the moved-cell log and its verdict::
 
 On A's GDS (121 MB, 66,000 cells) one run takes about 75 s on 4 threads, of which about 20 s go to counting the flat shapes of each layer for the table. The XOR of B against A has not been run, because the B layout has not been built yet.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and 14 of them. Every bench run is repeated with each mutant on, and a mutant is caught when any run fails or hangs. The draw comes from the text of each expression, so A and B draw the same 50 mutants, and none of them lies in the lines of the B patch. The B patch is judged instead by three copies of the B RTL with one part of the change taken out, which the ``fill_window`` run catches (*Pigfish-VTU protocol model*, section Bench tests of the model cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - all modules
+     - control
+     - survivors
+   * - A, bench before the tests below
+     - 27 of 30
+     - 18 of 20
+     - 12, 16, 22, 103, 107
+   * - A, with the tests below (sign-off's mutant netlist rebuilt with the bench)
+     - 29 of 30
+     - 18 of 20
+     - 12, 103, 107
+   * - B, with the tests below
+     - 29 of 30
+     - 18 of 20
+     - 12, 103, 107
+
+Mutant 101 was set aside by the sign-off command's own rule, because it only changes the idle pins of a RAM. Each survivor has a test or an argument:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - mutant
+     - change
+     - answer
+   * - 16
+     - Bit 0 of ``same_page - 1`` inverted in ``lowest_same_page`` of TLB bank 2. A fill of a page that only way 0 holds writes no way.
+     - Caught by ``global_fill_same_way`` in the ``replacement`` run. One address space of a VM fills a private entry into way 0 of a set in each bank, and the other address space fills the same page as a global one, which must take that way. Its next lookup misses under the mutant.
+   * - 22
+     - Bit 32 of ``marked_q[5]`` left out of ``has_marks[5]``. The page is still picked, because the term that starts a pick reads the mask itself, but only when the round-robin pointer reaches entry 5, up to 15 cycles late.
+     - Caught by ``marked_page_every_entry`` in the ``replacement`` run. Entries 0 to t+1 hold walks, entry t frees and takes a 33-page op whose only miss is page 32, so the pointer has passed it. The walk must make its first read as many cycles after acceptance as in entry 0 (23 cycles). The mutant gives 37 in entry 5.
+   * - 12
+     - The clock gate enable of TLB bank 0 stuck at 1, so the bank is clocked in every cycle.
+     - Equivalent in every field that carries meaning. While the gate would be closed, no command is in GEN and the CMP, result and pseudo-LRU pending stages are idle. The extra edges load only registers without a valid bit (the CMP operands, the pending set and way, the result data), and the macros see no enable. Each operand is loaded again by the command that uses it, and the pending way is applied only with its pending bit, which stays 0. The result data changes from the last hit to 0 and can reach only the fields of lanes whose valid bit is low, which carry no meaning (*Pigfish-VTU interface*, Translations).
+   * - 103
+     - The synchronized reset taken as released in the write enable of ``size_q[3]``, the guest leaf size of walk slot 3.
+     - Equivalent. The enable also needs a guest leaf answer taken for slot 3, which during reset can only be one registered before it, in its first cycle. ``size_q[3]`` is read when the slot's result enters the report register, and a slot gets there only after its own guest leaf answer, which writes ``size_q[3]`` again, or after a fault, whose result is never filled. A value written in reset is therefore overwritten before any use.
+   * - 107
+     - ``report_load`` stuck at 1 as the load enable of ``fill_write_q``. The report register follows ``FILL_DIS`` in every cycle instead of taking it when the result is loaded.
+     - Left standing. It differs only when ``FILL_DIS`` rises in the core shadow while a fill waits for its gap: the fill is then dropped instead of written. The interface leaves free which fills in flight at a ``CTRL`` edge see the new value (*Pigfish-VTU interface*, Conflicts and order), so a test that catches it would fix an order that the specification leaves open. A fill whose enable falls ends its fill step, so the slot still frees.
+
 What is not checked
 -------------------
 

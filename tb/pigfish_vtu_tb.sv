@@ -3474,6 +3474,81 @@ module pigfish_vtu_tb;
     end
   endtask
 
+  // A global fill of a page that another address space of the VM holds as a
+  // private entry takes that entry's way, so the page is held once and hits
+  // from the second address space afterwards. The private entry sits in way 0.
+  task automatic global_fill_same_way();
+    logic [35:0] vpn;
+    bit hit;
+
+    invalidate(3'd0, 16'h0, 16'h0, 36'h0);
+    wait_idle();
+    for (int bank = 0; bank < 4; bank++) begin
+      vpn = 36'h4_8000_0000 + (36'(bank) << 2) + 36'(bank);
+      map_page(ctx1, vpn, 1, 1, 1, 1, 1, 0);
+      map_page(ctx2, vpn, 1, 1, 1, 1, 1, 1);
+      set_context(ctx1);
+      quiet_lookup(vpn, hit);
+      set_context(ctx2);
+      quiet_lookup(vpn, hit);
+      quiet_lookup(vpn, hit);
+      if (!hit)
+        fail($sformatf("replacement: bank %0d, a global fill did not take the way of the private entry of its page", bank));
+    end
+    set_context(ctx1);
+  endtask
+
+  // A missed page starts its walk as soon as in any other table entry. Entries 0
+  // to t+1 hold walks, so the pick pointer has passed entry t when it frees and a
+  // 33-page op whose only miss is page 32 takes it.
+  task automatic marked_page_every_entry();
+    logic [35:0] base;
+    logic [44:0] last_read[$];
+    longint serials[$];
+    longint serial;
+    op_t op;
+    int quiet;
+    int start;
+    int id;
+
+    set_context(ctx1);
+    for (int t = 0; t < 7; t++)
+      invalidate(3'd3, ctx1.vmid, 16'h0, REGION_E + 36'(33 * t + 32));
+    wait_idle();
+    for (int t = 0; t < 7; t++) begin
+      op = make_op({REGION_E + 36'(33 * t), 12'h0}, 4096, 33, 3);
+      last_read.delete();
+      serials.delete();
+      if (t > 0) begin
+        base = fresh_pages(t + 2);
+        for (int k = 0; k < t + 2; k++) begin
+          last_read.push_back(final_leaf(ctx1, base + 36'(k)));
+          l2_held[last_read[k]] = 1;
+          serials.push_back(send(page_op(base + 36'(k), 0, 0)));
+          wait_read_outstanding(last_read[k], id);
+        end
+        l2_held.delete(last_read[t]);
+        wait_serial(serials[t]);
+      end
+      start_l2_log();
+      serial = send(op, 1);
+      wait_serial(serial);
+      l2_logging = 0;
+      start = -1;
+      foreach (l2_log_cycle[i])
+        if (start < 0 && l2_log_cycle[i] >= finished[serial].accepted)
+          start = int'(l2_log_cycle[i] - finished[serial].accepted);
+      if (t == 0)
+        quiet = start;
+      else if (start != quiet)
+        fail($sformatf("a page 32 marked in table entry %0d started its walk %0d cycles after acceptance, %0d in entry 0",
+                       t, start, quiet));
+      l2_held.delete();
+      wait_idle();
+      finished.delete(serial);
+    end
+  endtask
+
   task automatic test_replacement();
     int table_set;
     way_set_t tlb_set;
@@ -3621,6 +3696,8 @@ module pigfish_vtu_tb;
     end
     l2_latency_min = 2;
     l2_latency_max = 10;
+    marked_page_every_entry();
+    global_fill_same_way();
 
     all_tlb_sets();
     all_cache_sets();
