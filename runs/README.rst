@@ -146,3 +146,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.3%
+   * - `014 <014_a_signoff.rst>`_
+     - e3868d5 rebuilt, RTL 7279079, bench 79f94ca
+     - whole sign-off, PASS
+     - (+73.1)
+     - 0
+     - (+7.6)
+     - 0
+     - 0
+     - 9,936
+     - 61.3%

@@ -1,9 +1,15 @@
 name,figure,value
 pigfish_vtu,bench_credit_loop_cycles,1
-pigfish_vtu,bench_cycles,9139
+pigfish_vtu,bench_cycles,9386
+pigfish_vtu,bench_fill_drain_cycles,8
+pigfish_vtu,bench_fill_resume_after_sweep_cycles,148
+pigfish_vtu,bench_fill_resume_cycles,408
 pigfish_vtu,bench_first_page_cycles,5
 pigfish_vtu,bench_hit_pages_per_kcycle,3937
 pigfish_vtu,bench_lanes,4
+pigfish_vtu,bench_miss_walk_start_cycles,9
+pigfish_vtu,bench_pwc_hit_walk_reads,8
+pigfish_vtu,bench_pwc_miss_walk_reads,8
 pigfish_vtu,cell_area_um2,9935.86
 pigfish_vtu,core_area_um2,50254.1
 pigfish_vtu,die_area_um2,50254.1
@@ -13,7 +19,7 @@ pigfish_vtu,hit_pages_per_lane_kcycle,984.25
 pigfish_vtu,hold_slack_ns,0.007562
 pigfish_vtu,max_delays_ns,0.9
 pigfish_vtu,period_ns,0.9
-pigfish_vtu,power_mw,192.358
+pigfish_vtu,power_mw,190.841
 pigfish_vtu,setup_slack_ns,0.073131
 pigfish_vtu,synth_cells,54950
 pigfish_vtu,timed_endpoints,53982
