@@ -35,6 +35,6 @@ The whole sign-off command ran again on the A layout of run 011 (unchanged, ``ma
      - not in the limits
      - 50,254 um2, at most 50,260
 
-The mutant figure fell by one because the shared bench changed the order of some tests. The two replacement tests of 23e38b6, which came after this run, catch two more survivors, and ``doc/checks.rst`` gives 29 of 30 and 18 of 20 for both steppings with them, with an answer for each survivor; that commit's bench passed on both steppings (``--only bench``), but no whole run was made on it.
+The mutant figure fell by one on the changed bench; the cause was not traced. The two replacement tests of 23e38b6, which came after this run, catch two more survivors, and ``doc/checks.rst`` gives 29 of 30 and 18 of 20 for both steppings with them, with an answer for each survivor; that commit's bench passed on both steppings (``--only bench``), but no whole run was made on it.
 
 Not run: ``signoff run --release``. Estimates and unchecked items are those of run 011.
