@@ -37,4 +37,14 @@ The whole sign-off command ran again on the A layout of run 011 (unchanged, ``ma
 
 The mutant figure fell by one on the changed bench; the cause was not traced. The two replacement tests of 23e38b6, which came after this run, catch two more survivors, and ``doc/checks.rst`` gives 29 of 30 and 18 of 20 for both steppings with them, with an answer for each survivor; that commit's bench passed on both steppings (``--only bench``), but no whole run was made on it.
 
+Lines from the report::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS pigfish_vtu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 Not run: ``signoff run --release``. Estimates and unchecked items are those of run 011.
