@@ -3538,7 +3538,9 @@ module pigfish_vtu_tb;
       foreach (l2_log_cycle[i])
         if (start < 0 && l2_log_cycle[i] >= finished[serial].accepted)
           start = int'(l2_log_cycle[i] - finished[serial].accepted);
-      if (t == 0)
+      if (start < 0)
+        fail($sformatf("the 33-page op in table entry %0d made no L2 read after its acceptance", t));
+      else if (t == 0)
         quiet = start;
       else if (start != quiet)
         fail($sformatf("a page 32 marked in table entry %0d started its walk %0d cycles after acceptance, %0d in entry 0",
