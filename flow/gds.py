@@ -116,6 +116,9 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No write date in the library and structure headers, so that the same
+    # layout gives the same bytes and the manifest's checksum can be rebuilt.
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds: {args.out}, {top.child_cells()} cell masters, {vias} cuts on V2 to V7")
 

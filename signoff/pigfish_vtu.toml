@@ -82,3 +82,10 @@ built = "build/views/a/pigfish_vtu_*.lib"
 [[rebuilt]]
 committed = "views/a/pigfish_vtu_*.sdc"
 built = "build/views/a/pigfish_vtu_*.sdc"
+
+# The manifest holds the size and checksum of the large views (GDS, DEF,
+# netlist, SPEF), which are not kept in git: a rebuild must give them byte for
+# byte.
+[[rebuilt]]
+committed = "views/a/MANIFEST.txt"
+built = "build/views/a/MANIFEST.txt"

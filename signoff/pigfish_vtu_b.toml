@@ -90,6 +90,13 @@ built = "build/views/b/pigfish_vtu_*.lib"
 committed = "views/b/pigfish_vtu_*.sdc"
 built = "build/views/b/pigfish_vtu_*.sdc"
 
+# The manifest holds the size and checksum of the large views (GDS, DEF,
+# netlist, SPEF), which are not kept in git: a rebuild must give them byte for
+# byte.
+[[rebuilt]]
+committed = "views/b/MANIFEST.txt"
+built = "build/views/b/MANIFEST.txt"
+
 [[rebuilt]]
 committed = "views/b/base_xor.csv"
 built = "build/views/b/base_xor.csv"
