@@ -21,7 +21,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help test function signoff
 help:
-	@echo "targets: test function function-b bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor views early check-floorplan signoff"
+	@echo "targets: test function function-b bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor views early checks checks-b check-floorplan signoff"
 
 # CI STEPS
 # The B steps follow A's route: A's final layout, the respin, its equivalence
@@ -39,4 +39,5 @@ signoff: final final-b
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-b
 	$(MAKE) --no-print-directory xor

@@ -50,6 +50,10 @@ Spare cells are the instances whose names begin with ``spare_``, as the placemen
 
 A spare flop must reach ``clk`` or ``pclk`` through buffers and inverters only, with no clock gate on the way, and share its clock net with functional flops. Both clocks must have spare flops, and each spare flop must lie on a traced scan chain.
 
+Only free spares count towards these bars. A spare is in use once a data input leaves its tie cell, or once its output drives more than a scan input (through buffers, a lockup latch or a scan-out port). On A no spare may be in use. On B, ``make checks-b`` gives the rewiring file (``eco/rewire_b.tcl``), and the spares in use must be exactly those that its ``spare`` lines name: a spare in use that the file does not name, or one that it names but that is still on its ties, fails the check.
+
+``make checks-b`` runs again on B's layout what a metal-only respin can change: the spares (as above), the scan shift through B's chains, and the four-state run of B's netlist. The SLVT share and the clock tree stay A's, since B keeps every cell and the tree.
+
 Scan shift
 ----------
 
@@ -63,7 +67,7 @@ Clock tree
 Results
 -------
 
-The figures come from ``make checks`` on the synthesized netlist and on the routed layout (``route``) that the flow writes to ``build/flow/``.
+The figures come from ``make checks`` on the synthesized netlist and on A's final layout (``build/flow/final.def``), and from ``make checks-b`` on B's final layout (``build/flow_b/final.def`` and its netlist), both built from commit 991dccf with the checks of the commit that adds ``checks-b``.
 
 .. list-table::
    :header-rows: 1
@@ -75,34 +79,46 @@ The figures come from ``make checks`` on the synthesized netlist and on the rout
      - result
    * - ``xprop``
      - RTL
-     - ``l2_req_id`` unknown from the end of the sweep until the first walk request, ``req_ready`` up 138 cycles after ``rst_n``
-     - FAIL
+     - no unknown control output in 273 ``clk`` cycles after ``req_ready`` rises, data known in 3 valid cycles
+     - PASS
    * - ``xprop``
      - synth
      - as for the RTL
-     - FAIL
+     - PASS
+   * - ``xprop``
+     - B final netlist
+     - as for the RTL
+     - PASS
    * - ``slvt_share``
      - synth
-     - 3.69% of cells (2,033 of 55,141), 2.53% of area
+     - 4.76% of cells, 3.11% of area
      - PASS
    * - ``slvt_share``
-     - route
-     - 1.61% of cells (1,065 of 66,250), 1.29% of area
+     - A final
+     - 3.05% of cells, 2.22% of area (B has the same cells)
      - PASS
    * - ``spares``
-     - route
-     - 3.72% of cell area (369.3 of 9,920.9 um2) in 191 groups, farthest site 11.2 um, 8 spare flops on ``clk`` and 4 on ``pclk``, all on chains
+     - A final
+     - 3.26% of cell area free, none in use, farthest site 15.1 um, spare flops 5 on ``clk`` and 4 on ``pclk``, all on chains
+     - PASS
+   * - ``spares``
+     - B final
+     - 3.22% of cell area free, 38 in use (35 gates and 3 flops, exactly those of the rewiring file), farthest site 15.1 um, spare flops 3 on ``clk`` and 3 on ``pclk`` left
      - PASS
    * - ``scan_shift``
-     - route
-     - 16 chains of 760 to 761 flops (spread 1), 889 bits shifted, none wrong
+     - A final
+     - 16 chains of 760 flops (spread 0), 888 bits shifted through each, none wrong
+     - PASS
+   * - ``scan_shift``
+     - B final
+     - as for A
      - PASS
    * - ``clock_tree``
-     - route
-     - see the table below
+     - A final
+     - see the table below (B keeps A's tree, which the sign-off command's frozen check holds)
      - PASS
 
-.. list-table:: Clock tree after routing, extracted (ps)
+.. list-table:: Clock tree of A's final layout, extracted (ps)
    :header-rows: 1
    :widths: 12 24 10 18 18 18
 
@@ -113,45 +129,43 @@ The figures come from ``make checks`` on the synthesized netlist and on the rout
      - insertion max
      - skew
    * - ``clk``
-     - 805 port registers
+     - port registers
      - slow
-     - 233
-     - 253
-     - 20
+     - 242
+     - 259
+     - 17
    * - ``clk``
      - 34 macros
      - slow
-     - 248
-     - 280
-     - 33
+     - 257
+     - 285
+     - 28
    * - ``pclk``
-     - 51 port registers
+     - port registers
      - slow
-     - 102
-     - 104
+     - 114
+     - 116
      - 2
    * - ``clk``
-     - 805 port registers
+     - port registers
      - fast
-     - 137
+     - 145
+     - 155
+     - 10
+   * - ``clk``
+     - 34 macros
+     - fast
      - 154
-     - 16
-   * - ``clk``
-     - 34 macros
-     - fast
-     - 146
-     - 183
-     - 37
+     - 171
+     - 17
    * - ``pclk``
-     - 51 port registers
+     - port registers
      - fast
-     - 57
-     - 59
+     - 66
+     - 68
      - 2
 
-``l2_req_id`` is loaded only when the walker issues a read and has no reset, so it stays unknown after reset until the first walk. Its valid is low all that time, but the output is counted as a control output, so the check fails until the register gets a reset value. The same run on the netlist written from the routed layout gives the same result.
-
-Before routing, the placement estimate gives longer and more spread-out arrivals (at the ``cts`` stage, slow corner: ``clk`` port registers 299 to 340 ps, macros 317 to 417 ps). The placed layout, which has no tree, fails the check with "no clock tree on clk".
+An earlier version of this table came from the routed layout before the final stage and from RTL in which ``l2_req_id`` had no reset, so ``xprop`` failed on it. Commit 97905d7 gave the register its reset value, before the RTL freeze; the figures above replace those of that run.
 
 Self-tests
 ----------
@@ -170,16 +184,19 @@ Self-tests
      - ``ctx_ready`` unknown from the end of the sweep
    * - ``slvt_share``
      - synthesized netlist with every inverter and AO32 made SLVT
-     - 38.30% of cells
+     - 37.74% of cells
    * - ``spares``
      - layout without the ``pclk`` spare flops and the 60 lowest spare groups
-     - 2.58% of cell area, farthest site 63.6 um, no spare flop on ``pclk``
+     - 2.12% of cell area free, farthest site 78.2 um, no spare flop on ``pclk``
+   * - ``spares`` (B)
+     - A's final layout, in which no spare is in use, against the rewiring file (``make checks-b-selftest``)
+     - each of the 38 spares that the rewiring names is "named by the rewiring but still on its ties"
    * - ``scan_shift``
      - layout with the scan input of the 101st flop of chain 7 opened
      - the trace stops: 0 scan loads after the flop before it
    * - ``scan_shift``
      - layout with the scan enable of the 101st flop of chain 3 opened, which still traces
-     - 129 wrong bits on chain 3 in the shift simulation
+     - 128 wrong bits on chain 3 in the shift simulation
    * - ``clock_tree``
      - layout with the clock pin of the ``disp_credit_valid`` register opened
      - 1 port register without a clock

@@ -16,7 +16,7 @@ MACRO_MODELS = models/fakeram7_128x64.sv models/fakeram7_64x256.sv
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 CELL_MODELS = python3 scripts/cell_models.py --kit-verilog $(PLATFORM_DIR)/verilog/stdcell --liberty $(SLOW_LIBS)
 
-.PHONY: checks checks-selftest slvt_share slvt_share-selftest spares spares-selftest
+.PHONY: checks checks-selftest checks-b checks-b-selftest slvt_share slvt_share-selftest spares spares-selftest
 
 checks:
 	@failed=0; \
@@ -29,6 +29,30 @@ checks-selftest:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check-selftest || failed=$$((failed + 1)); done; \
 	echo "$$failed of $(words $(OWN_CHECKS)) self-tests failed"; \
 	[ $$failed -eq 0 ]
+
+# B STEPPING
+# The respin keeps every cell, so the SLVT share and the clock tree are A's.
+# What it can change is checked again on its own layout: the spares left and
+# that those in use are exactly the rewiring's, the scan shift through the
+# chains, and the four-state run of its netlist.
+CHECKS_B_BUILD = $(BUILD)/checks_b
+B_DEF = $(BUILD)/flow_b/final.def
+B_NETLIST = $(BUILD)/flow_b/final.v
+REWIRING = eco/rewire_b.tcl
+
+checks-b:
+	@failed=0; \
+	$(RUN_CHECK) spares $(CHECKS_B_BUILD)/spares.log \
+		python3 scripts/spares.py $(B_DEF) --stage final_b --rewiring $(REWIRING) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(B_DEF) SCAN_BUILD=$(CHECKS_B_BUILD)/scan_shift || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(B_NETLIST) XPROP_STAGE=final_b || failed=$$((failed + 1)); \
+	echo "$$failed of 3 own checks of the B layout failed"; \
+	[ $$failed -eq 0 ]
+
+# A's layout, in which no spare is in use, against the rewiring's list.
+checks-b-selftest:
+	@$(RUN_CHECK) --fails spares "named by the rewiring but still on its ties" $(SELFTEST_BUILD)/spares_b.log \
+		python3 scripts/spares.py $(LAYOUT_DEF) --stage final_a --rewiring $(REWIRING)
 
 # SLVT SHARE
 slvt_share:

@@ -8,7 +8,7 @@ import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from def_design import footprint, read_def, read_lefs  # noqa: E402
-from scan_chains import is_repeater, trace_all  # noqa: E402
+from scan_chains import is_latch, is_repeater, trace_all  # noqa: E402
 
 SHARE_LIMIT_PCT = 3.0
 REACH_LIMIT_UM = 25.0
@@ -18,6 +18,42 @@ CLOCKS = ("clk", "pclk")
 
 def is_sequential(master):
     return master.name.startswith(("SDF", "DFF"))
+
+
+def in_use(design, masters, name, tie_nets):
+    """Whether a spare has left its ties: a data input off a tie cell, or an
+    output that drives more than a scan input. The placement script ties every
+    data input of a spare and leaves a gate's output open."""
+    master = masters[design.components[name].master]
+    for pin in master.inputs():
+        if is_sequential(master) and pin in ("CLK", "SI", "SE"):
+            continue
+        if design.net_of(name, pin) not in tie_nets:
+            return True
+    # The scan path may run through hold buffers to the next scan input, a
+    # lockup latch or a scan-out port.
+    nets = [design.net_of(name, pin) for pin in master.outputs()]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, other in design.nets.get(net, []):
+            if instance == name:
+                continue
+            if instance == "PIN":
+                if not other.startswith("scan_out"):
+                    return True
+                continue
+            load = masters[design.components[instance].master]
+            if load.directions.get(other) != "INPUT":
+                continue
+            if is_repeater(load):
+                nets += [design.net_of(instance, out) for out in load.outputs()]
+            elif not ((is_sequential(load) and other == "SI") or (is_latch(load) and other == "D")):
+                return True
+    return False
 
 
 def clock_root(design, masters, net):
@@ -50,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--stage", help="name of the stage in the result line")
+    parser.add_argument("--rewiring", help="rewiring file of a respin: the spares in use must be exactly "
+                        "those that its 'spare' lines name; without it no spare may be in use")
     args = parser.parse_args()
     stage = args.stage or Path(args.def_file).stem
 
@@ -65,7 +103,29 @@ def main():
     # AREA
     cells = {name: component for name, component in design.components.items()
              if masters[component.master].is_standard_cell}
-    spares = {name: component for name, component in cells.items() if name.startswith(SPARE_PREFIX)}
+    named = {name: component for name, component in cells.items() if name.startswith(SPARE_PREFIX)}
+    # A spare that a respin has taken is no longer a spare: the bars below
+    # count the free ones only.
+    tie_nets = {net for net, connections in design.nets.items()
+                if any(instance != "PIN" and masters[design.components[instance].master].name.startswith("TIE")
+                       and masters[design.components[instance].master].directions.get(pin) == "OUTPUT"
+                       for instance, pin in connections)}
+    used = sorted(name for name in named if not masters[named[name].master].name.startswith("TIE")
+                  and in_use(design, masters, name, tie_nets))
+    spares = {name: component for name, component in named.items() if name not in used}
+    expected = set()
+    if args.rewiring:
+        try:
+            expected = {line.split()[1] for line in open(args.rewiring) if line.startswith("spare ")}
+        except OSError as error:
+            print(f"CHECK spares FAIL cannot read {args.rewiring}: {error}")
+            return 1
+        if not expected:
+            problems.append(f"{args.rewiring} names no spare")
+    for name in sorted(set(used) - expected):
+        problems.append(f"spare {name} is in use but no rewiring names it")
+    for name in sorted(expected - set(used)):
+        problems.append(f"spare {name} is named by the rewiring but still on its ties")
     cell_area = sum(masters[component.master].area for component in cells.values())
     spare_area = sum(masters[component.master].area for component in spares.values())
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
@@ -157,11 +217,13 @@ def main():
     # RESULT
     for problem in problems:
         print(f"spares: {problem}")
-    print(f"spares: {len(spares)} spare cells, {spare_area:.1f} of {cell_area:.1f} um2, {len(centres)} groups, "
+    if used:
+        print(f"spares: {len(used)} of {len(named)} spare cells in use: {' '.join(used)}")
+    print(f"spares: {len(spares)} free spare cells, {spare_area:.1f} of {cell_area:.1f} um2, {len(centres)} groups, "
           f"{sites} row sites")
     flop_text = " and ".join(f"{len(by_clock[clock])} on {clock}" for clock in CLOCKS)
-    print(f"CHECK spares {'FAIL' if problems else 'PASS'} {share:.2f}% of cell area (limit {SHARE_LIMIT_PCT:.0f}%), "
-          f"farthest site {design.um(worst):.1f} um (limit {REACH_LIMIT_UM:.0f}), flops {flop_text} ({stage})")
+    print(f"CHECK spares {'FAIL' if problems else 'PASS'} {share:.2f}% of cell area free (limit {SHARE_LIMIT_PCT:.0f}%), "
+          f"{len(used)} in use, farthest site {design.um(worst):.1f} um (limit {REACH_LIMIT_UM:.0f}), flops {flop_text} ({stage})")
     return 1 if problems else 0
 
 
