@@ -33,11 +33,18 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 
 # WHOLE SIGN-OFF
-# Both steppings, then the own checks and the XOR of their base layers.
+# Both steppings, then the own checks and the XOR of their base layers. Every
+# step runs even when one before it fails, and the target fails if any did.
+# make signoff SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: final final-b
 	$(MAKE) --no-print-directory views STEPPING=b
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-b
-	$(MAKE) --no-print-directory xor
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory checks-b || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory xor || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 5 steps failed (A and B sign-off $(SIGNOFF_FLAGS), own checks of A and B, base-layer XOR)"; \
+	[ $$failed -eq 0 ]
