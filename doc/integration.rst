@@ -243,7 +243,7 @@ The target fails unless all of the following hold:
 * At the fast corner, every clock-to-output arc is faster than at the slow one, and the worst setup of each clock is lower.
 * For B, the LEF equals the committed A LEF in size, header, every pin with its shapes and every obstruction, and the base-layer XOR against A is empty on every layer (``make xor``, described in the own checks note, *Pigfish-VTU own checks*, section "Base-layer XOR").
 
-The sign-off configuration holds ``[[rebuilt]]`` entries for the LEF, the two Liberty files and the two SDC files of ``views/a``, which must equal those in ``build/views/a`` (Liberty within 1% or 0.5 ps). The manifest is not among them, because the GDS carries a time stamp and would differ after the layout is rebuilt.
+The sign-off configuration holds ``[[rebuilt]]`` entries for the LEF, the two Liberty files, the two SDC files and the manifest of ``views/a`` (and of ``views/b``, with the XOR result), which must equal those in ``build/views/a`` (Liberty within 1% or 0.5 ps). The GDS is written without dates in its headers, so a rebuild of the same layout gives the same bytes, and the manifest's checksums of the GDS, DEF, netlist and SPEF are compared in full: a rebuilt layout that differs in one byte from the released one fails the ``rebuilt`` check.
 
 ``make views-fault`` writes three bad copies of the committed A LEF: a pin moved up one M4 track (``req_valid``, 0.048 um), a pin left out (``scan_en``) and a block 0.054 um wider. Both the comparison with A and the comparison with the DEF fail each copy on the item that was changed. The ``rebuilt`` check was also run with the moved pin in ``views/a`` and one Liberty value raised by 10 ps, and failed on both files (3 of 5 items passed).
 
