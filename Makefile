@@ -38,7 +38,8 @@ function:
 # make signoff SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: final final-b
+# B's sign-off reads the patched RTL and its synthesis as well as its layout.
+signoff: final final-b synth-b
 	$(MAKE) --no-print-directory views STEPPING=b
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
