@@ -156,3 +156,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.3%
+   * - `015 <015_release.rst>`_
+     - 74db89f (A at db106e1), clean clone
+     - release of A and B, PASS
+     - (+73.1)
+     - 0
+     - (+7.6 A, +7.5 B)
+     - 0 (A)
+     - 0
+     - 9,936
+     - 61.3%
