@@ -89,7 +89,7 @@ Lines from the reports::
 Not run or not judged in full
 -----------------------------
 
-* The DRC deck of the sign-off command runs on a draw of 108 of the die's 540 windows. The release run's draw of B is the default draw of run 013; run 012 lists which of the 27 tiles of rerouted wires each draw held (``012/drc_tiles.csv``), and the kit's KLayout deck ran on all 27 tiles of A and B (``012/drc_tiles_kit_deck.csv``). No further ``--seed`` draw was made for the release.
+* The DRC deck of the sign-off command runs on a draw of 108 of the die's 540 windows. The release run's draw of B holds 12 of the 27 tiles of 10 um that hold rerouted wires. Further draws on the same B layout (``signoff run signoff/pigfish_vtu_b.toml --only drc --seed N``, each 3 of 3 items passed, about 9 minutes each) were kept when they held a tile that no kept draw held: seeds 6, 7, 8, 16 and 18. Seeds 9 to 15 and 17 held no new tile and were stopped once their windows were drawn; their deck results were not read. With the five kept draws, 24 of the 27 tiles were checked by the deck (``015/drc_tiles.csv``, written by ``scripts/drc_windows.py``, where ``pigfish_vtu_b`` names the release run's draw and ``drc_seedN`` the further draws). The three left are the tiles at x 0 to 10 um with y 50 to 60 um and y 70 to 80 um, and the tile at x 10 to 20 um with y 40 to 50 um. They hold rerouted wires of 1, 28 and 1 nets. They lie at the die's left edge, and no draw held them. They rest on the kit's KLayout deck, which ran on all 27 tiles of A and B and found no marker in B that A lacks (``012/drc_tiles_kit_deck.csv``).
 * Every figure that touches an SRAM rests on its typical-only timing view and is an estimate. LVS traced metal to cell pins, since ASAP7 has no LVS deck. Power uses the limits' SRAM figure.
 * ``equiv`` and ``rtl`` compared with ``scan_en`` at 0; ``rtl`` rests on 20,000 random cycles for 124 of 39,682 compare points of A (notes of the report).
 * The mutant survivors (12 in all mutants, 103 and 107 in control) are answered by written equivalence arguments in the own checks note (*Pigfish-VTU own checks*, section "Mutants"), not by a proof.
