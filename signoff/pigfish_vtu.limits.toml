@@ -101,3 +101,8 @@ max = 1
 [[goal]]
 figure = "die_area_um2"
 max = 50260
+
+# The top's flat run reads hold inside the block up to 6 ps worse.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
