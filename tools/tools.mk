@@ -18,7 +18,7 @@ EQUIV_STAGE ?= route
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 
 .PHONY: equivalence
-equivalence: $(BUILD)/flow/$(EQUIV_STAGE).odb
+equivalence: $(FLOW_BUILD)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
