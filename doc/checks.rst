@@ -52,7 +52,7 @@ A spare flop must reach ``clk`` or ``pclk`` through buffers and inverters only, 
 
 Only free spares count towards these bars. A spare is in use once a data input leaves its tie cell, or once its output drives more than a scan input (through buffers, a lockup latch or a scan-out port). On A no spare may be in use. On B, ``make checks-b`` gives the rewiring file (``eco/rewire_b.tcl``), and the spares in use must be exactly those that its ``spare`` lines name: a spare in use that the file does not name, or one that it names but that is still on its ties, fails the check.
 
-``make checks-b`` runs again on B's layout what a metal-only respin can change: the spares (as above), the scan shift through B's chains, and the four-state run of B's netlist. The SLVT share and the clock tree stay A's, since B keeps every cell and the tree.
+``make checks-b`` runs again on B's layout what a metal-only respin can change: the spares (as above), the scan shift through B's chains, and the four-state run of B's netlist. All three result lines name the stage ``final_b``. The SLVT share and the clock tree stay A's, since B keeps every cell and the tree.
 
 Scan shift
 ----------

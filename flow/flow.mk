@@ -259,7 +259,7 @@ flow-ci-check:
 		exit $$status
 
 check-floorplan: $(FLOW_BUILD)/place.odb
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(LAYOUT) scripts/check_floorplan.tcl
 
 # The check must fail on a bad layout: a tag macro left unflipped, a request
 # pin moved to the left edge, a stacked macro moved up one M4 pitch (leaving
@@ -278,7 +278,7 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 		$(FLOW_BUILD)/place.def > $(FAULTS)/open_gap.def
 	@for fault in unflipped:macros moved_pin:pins narrow_gap:macros open_gap:macros; do \
 		name=$${fault%%:*}; item=$${fault##*:}; \
-		if CHECK_DEF=$(FAULTS)/$$name.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		if CHECK_DEF=$(FAULTS)/$$name.def $(LAYOUT) scripts/check_floorplan.tcl \
 			> $(FAULTS)/$$name.log 2>&1; then echo "check-floorplan passed the $$name fault"; exit 1; fi; \
 		grep "^FAIL $$item" $(FAULTS)/$$name.log || { echo "check-floorplan failed $$name, but not on $$item"; exit 1; }; \
 	done

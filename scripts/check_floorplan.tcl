@@ -1,6 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan
-# targets of the plan. Run by OpenROAD from the project's root; exits 1 on any
-# miss, and on anything that it cannot read.
+# targets of the plan. Runs in the place-and-route tool from the project's
+# root, and exits 1 on any miss and on anything that it cannot read.
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/place.def"}]
 set passed 0
 set failed 0

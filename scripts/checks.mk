@@ -44,7 +44,8 @@ checks-b:
 	@failed=0; \
 	$(RUN_CHECK) spares $(CHECKS_B_BUILD)/spares.log \
 		python3 scripts/spares.py $(B_DEF) --stage final_b --rewiring $(REWIRING) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(B_DEF) SCAN_BUILD=$(CHECKS_B_BUILD)/scan_shift || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(B_DEF) SCAN_STAGE=final_b SCAN_BUILD=$(CHECKS_B_BUILD)/scan_shift \
+		|| failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(B_NETLIST) XPROP_STAGE=final_b || failed=$$((failed + 1)); \
 	echo "$$failed of 3 own checks of the B layout failed"; \
 	[ $$failed -eq 0 ]
