@@ -24,10 +24,22 @@ help:
 	@echo "targets: test function function-b bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor views early checks checks-b check-floorplan signoff"
 
 # CI STEPS
-# The B steps follow A's route: A's final layout, the respin, its equivalence
+# Three chains run side by side, each one step after another: A's function
+# checks, B's function checks, and the flow. The flow chain goes through A's
+# route and its checks, then A's final layout, the respin with its equivalence
 # check and the base-layer XOR.
+# function-b and equivalence-b both read the B RTL copy, so it is built once
+# before the chains start, and their makes take its sums as they stand. Two
+# chains then never rewrite the copy at once.
+# The flow keeps its pinned 8 threads, and each function run takes 4 cores
+# instead of SIGNOFF_JOBS, which keeps the three chains near the 15 cores of the
+# CI machine.
+CI_SIGNOFF_JOBS ?= 4
 test:
-	scripts/ci_steps.sh function function-b flow-ci equivalence early check-floorplan final equivalence-b xor
+	scripts/ci_steps.sh SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) --first rtl-b --old-file $(B_DIR)/rtl.sums \
+		-- function \
+		-- function-b \
+		-- flow-ci equivalence early check-floorplan final equivalence-b xor
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
