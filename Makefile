@@ -12,6 +12,7 @@ BUILD ?= build
 -include tools/sim.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/fast.mk
 -include tools/respin.mk
 -include scripts/xor.mk
 

@@ -3,13 +3,13 @@
 # folder. The copy is rewritten only when its content changes.
 B_DIR = $(BUILD)/stepping_b
 B_PATCH = eco/stepping_b.patch
-B_RTL_FILES = $(patsubst rtl/%,$(B_DIR)/rtl/%,$(RTL_FILES))
+B_RTL_FILES = $(patsubst rtl/%,$(B_DIR)/rtl/%,$(FROZEN_RTL_FILES))
 SIGNOFF_CONFIG_B := signoff/pigfish_vtu_b.toml
 
 .PHONY: rtl-b function-b
 
 $(B_DIR)/rtl.sums: flow-force
-	$(call input_sums,$(RTL_FILES) $(B_PATCH),)
+	$(call input_sums,$(FROZEN_RTL_FILES) $(B_PATCH),)
 
 $(B_RTL_FILES) &: $(B_DIR)/rtl.sums
 	@rm -rf $(B_DIR)/patched && mkdir -p $(B_DIR)/patched $(B_DIR)/rtl

@@ -130,9 +130,9 @@ read_constraints
 # REPAIR
 # Hold is repaired with margin at both corners, the SRAM inputs' 50 ps included.
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::repair_setup_margin
 check_vt_share cts_setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::repair_hold_margin
 check_vt_share cts_hold
 detailed_placement
 check_placement

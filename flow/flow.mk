@@ -16,6 +16,9 @@ DESIGN_TOP = pigfish_vtu
 LANES ?= 4
 design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['$(1)'] or []))" 2>/dev/null)
 RTL_FILES ?= $(call design_field,files)
+# The frozen RTL, from which the B stepping and the fast grade patch copies of
+# their own, whatever RTL a stage is given.
+FROZEN_RTL_FILES := $(call design_field,files)
 RTL_INCLUDES ?= $(call design_field,inc)
 # Runs repeat exactly only at the same thread count.
 THREADS = 8
@@ -33,7 +36,7 @@ FLOW_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 FLOW_DIR = flow
 export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS SHIFT_SDC DONT_USE_CELLS DESIGN_TOP LANES RTL_FILES RTL_INCLUDES THREADS
-export FLOW_BUILD SYNTH_DIR SYNTH_NETLIST SYNTH_SDC FLOW_SDC FLOW_DIR FLOORPLAN_CELL_AREA
+export FLOW_BUILD SYNTH_DIR SYNTH_NETLIST SYNTH_SDC FLOW_SDC FLOW_DIR FLOORPLAN_CELL_AREA LEVEL_SETTINGS
 export SYNTH_LIBS = $(SLOW_LIBS)
 
 # A stage runs again only when the content of its inputs changes. Each one
@@ -67,7 +70,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sums
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN: outline, macros, pins, taps, power grid and scan flops
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk $(LEVEL_SETTINGS)
 
 $(FLOW_BUILD)/floorplan.sums: flow-force | $(SYNTH_NETLIST)
 	$(call input_sums,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS) $(FLOORPLAN_CELL_AREA))
@@ -78,7 +81,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sums
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # PLACEMENT: global placement, spares, scan chains, repair
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl tools/tools.mk $(LEVEL_SETTINGS)
 
 $(FLOW_BUILD)/place.sums: flow-force | $(FLOW_BUILD)/floorplan.odb
 	$(call input_sums,$(PLACE_INPUTS),$(LAYOUT_SETTINGS))
@@ -89,7 +92,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sums
 place: $(FLOW_BUILD)/place.odb
 
 # CLOCK TREE: both trees, macros on the register tree, repair at both corners
-CTS_INPUTS = $(FLOW_BUILD)/place.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl tools/tools.mk $(CTS_HOOK)
+CTS_INPUTS = $(FLOW_BUILD)/place.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl flow/scan.tcl tools/tools.mk $(CTS_HOOK) $(LEVEL_SETTINGS)
 
 $(FLOW_BUILD)/cts.sums: flow-force | $(FLOW_BUILD)/place.odb
 	$(call input_sums,$(CTS_INPUTS),$(LAYOUT_SETTINGS))
@@ -100,7 +103,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sums
 cts: $(FLOW_BUILD)/cts.odb
 
 # ROUTING: global route, repair, detailed route
-ROUTE_INPUTS = $(FLOW_BUILD)/cts.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl tools/tools.mk
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl tools/tools.mk $(LEVEL_SETTINGS)
 
 $(FLOW_BUILD)/route.sums: flow-force | $(FLOW_BUILD)/cts.odb
 	$(call input_sums,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
@@ -122,7 +125,7 @@ eco: $(FLOW_BUILD)/route.odb
 	$(call run_stage,eco,START_DB=$(FLOW_BUILD)/route.odb CLOCK_TREE_BUILT=1 ECO_STAGE=eco ECO_EDITS=$(ECO_EDITS) $(LAYOUT) flow/eco.tcl)
 
 # FINAL: fill, extraction, reports
-FINAL_INPUTS = $(FLOW_BUILD)/route.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl tools/tools.mk
+FINAL_INPUTS = $(FLOW_BUILD)/route.def $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl tools/tools.mk $(LEVEL_SETTINGS)
 
 $(FLOW_BUILD)/final.sums: flow-force | $(FLOW_BUILD)/route.odb
 	$(call input_sums,$(FINAL_INPUTS),$(LAYOUT_SETTINGS))
@@ -141,7 +144,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
-# HAND-OFF VIEWS: make views STEPPING=a|b
+# HAND-OFF VIEWS: make views STEPPING=a|b|fast
 # The views are cut from the routed layout as it stands. They never rebuild it,
 # except on the way to a whole sign-off, which compares A's views with the
 # committed ones.
@@ -174,7 +177,7 @@ signoff: final views
 # setting is private, so that it never reaches the flow's own stages.
 views: private THREADS = $(VIEW_THREADS)
 views:
-	@case "$(STEPPING)" in a|b) ;; *) echo "views: STEPPING must be a or b"; exit 1;; esac
+	@case "$(STEPPING)" in a|b|fast) ;; *) echo "views: STEPPING must be a, b or fast"; exit 1;; esac
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 		test -f $(VIEWS_SOURCE)/$$file || { echo "views: no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
 	done
@@ -198,6 +201,10 @@ ifeq ($(STEPPING),b)
 	python3 scripts/check_views.py lef $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	$(MAKE) --no-print-directory xor
 	cp $(XOR_RESULT) $(VIEWS_DIR)/base_xor.csv
+endif
+# The chip must be able to take either grade in the same place.
+ifeq ($(STEPPING),fast)
+	python3 scripts/check_views.py lef $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
 endif
 	python3 scripts/views_manifest.py --target "make views STEPPING=$(STEPPING)" \
 		$(VIEWS_DIR) $(addprefix $(VIEWS_DIR)/,$(SMALL_VIEWS) $(DESIGN_TOP).v $(DESIGN_TOP).def \
@@ -235,8 +242,9 @@ views-fault:
 	@echo "both comparisons of the abstract fail on all three faults"
 
 # CHECKS
+EARLY_OUT ?= $(BUILD)/signoff/early
 early: $(FLOW_BUILD)/place.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(EARLY_OUT) -j $(THREADS)
 
 # CI runs the flow through detailed routing and holds the routed design to the
 # constraints, the macros, the supplies, the router's rules and slack at both

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # its current sideways. A VDD and a VSS M5 strap every 2.7 um drop onto every
 # bar and rise to the core's M6 straps.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width $::sram_strap_width -spacing 0.072 -pitch $::sram_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

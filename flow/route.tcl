@@ -29,9 +29,9 @@ report_stage_timing groute $reports
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::repair_setup_margin
 check_vt_share route_setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::repair_hold_margin
 check_vt_share route_hold
 detailed_placement
 check_placement

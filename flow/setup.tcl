@@ -58,6 +58,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # four that the RTL instantiates.
 unset_dont_use ICG*
 
+# LEVEL SETTINGS
+# The values of pigfish_vtu. A level that differs gives its own in a settings
+# file of its own, read last.
+set ::repair_setup_margin 5
+set ::repair_hold_margin 10
+set ::sram_strap_width 0.12
+set ::sram_strap_pitch 2.7
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 # SAVE A STAGE
 proc save_stage {name} {
     set build $::env(FLOW_BUILD)

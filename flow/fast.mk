@@ -1,0 +1,59 @@
+# FAST GRADE
+# pigfish_vtu_fast is the B function laid out anew for an 800 ps clock. Its RTL
+# is the frozen RTL with the B patch and then the fast grade's own patches,
+# applied to a copy of its own, so that B's copy, synthesis and equivalence
+# never see them. Its stages are the flow's own, run with the fast grade's
+# build folder, constraints and settings.
+FAST_DIR = $(BUILD)/fast
+FAST_PATCHES = eco/stepping_b.patch
+FAST_RTL_FILES = $(patsubst rtl/%,$(FAST_DIR)/rtl/%,$(FROZEN_RTL_FILES))
+FLOW_FAST = $(BUILD)/flow_fast
+FAST_SDC = constraints/func_fast.sdc
+FAST_SHIFT_SDC = constraints/shift_fast.sdc
+SIGNOFF_CONFIG_FAST := signoff/pigfish_vtu_fast.toml
+FAST_SETTINGS = flow/settings_fast.tcl
+# The fast grade's layout runs at 4 threads, so that CI can run it beside A's
+# at 8. Runs repeat exactly only at one thread count, so it is pinned too.
+FAST_THREADS = 4
+FAST_VARS = THREADS=$(FAST_THREADS) FLOW_BUILD=$(FLOW_FAST) RTL_FILES="$(FAST_RTL_FILES)" SYNTH_SDC=$(FAST_SDC) FLOW_SDC=$(FAST_SDC) \
+	SHIFT_SDC=$(FAST_SHIFT_SDC) LEVEL_SETTINGS=$(FAST_SETTINGS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_FAST)
+
+.PHONY: rtl-fast function-fast synth-fast floorplan-fast place-fast cts-fast route-fast final-fast \
+	flow-ci-fast equivalence-fast early-fast
+
+$(FAST_DIR)/rtl.sums: flow-force
+	$(call input_sums,$(FROZEN_RTL_FILES) $(FAST_PATCHES),)
+
+$(FAST_RTL_FILES) &: $(FAST_DIR)/rtl.sums
+	@rm -rf $(FAST_DIR)/patched && mkdir -p $(FAST_DIR)/patched $(FAST_DIR)/rtl
+	@cp -r rtl $(FAST_DIR)/patched/
+	@for patch in $(FAST_PATCHES); do \
+		patch --quiet --batch --no-backup-if-mismatch -p1 -d $(FAST_DIR)/patched < $$patch || exit 1; \
+	done
+	@for file in $(FAST_DIR)/patched/rtl/*; do \
+		cmp -s $$file $(FAST_DIR)/rtl/$$(basename $$file) || cp $$file $(FAST_DIR)/rtl/; \
+	done
+	@rm -rf $(FAST_DIR)/patched
+	@touch $(FAST_RTL_FILES)
+	@echo "fast grade RTL in $(FAST_DIR)/rtl"
+
+rtl-fast: $(FAST_RTL_FILES)
+
+function-fast: rtl-fast
+	signoff run $(SIGNOFF_CONFIG_FAST) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_fast
+
+synth-fast floorplan-fast place-fast cts-fast route-fast final-fast flow-ci-fast equivalence-fast: rtl-fast
+	@$(MAKE) --no-print-directory $(@:-fast=) $(FAST_VARS)
+
+early-fast: rtl-fast
+	@$(MAKE) --no-print-directory early $(FAST_VARS) EARLY_OUT=$(BUILD)/signoff/early_fast
+
+# The fast grade's views are cut from its own layout with its own constraints.
+ifeq ($(STEPPING),fast)
+FLOW_BUILD = $(FLOW_FAST)
+THREADS = $(FAST_THREADS)
+RTL_FILES = $(FAST_RTL_FILES)
+FLOW_SDC = $(FAST_SDC)
+SHIFT_SDC = $(FAST_SHIFT_SDC)
+LEVEL_SETTINGS = $(FAST_SETTINGS)
+endif
