@@ -11,6 +11,7 @@ SIM_RANDOM_START = --two-state=random:$(1) --two-state-module pigfish_vtu
 # FOUR-STATE RUN AFTER RESET
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 XPROP_STAGE ?= synth
+XPROP_RTL_STAGE ?= rtl
 XPROP_BUILD = $(CHECKS_BUILD)/xprop
 
 xprop:
@@ -21,7 +22,7 @@ xprop:
 
 xprop-rtl:
 	@$(RUN_CHECK) xprop $(XPROP_BUILD)/rtl.log \
-		$(SIM) $(RTL_FILES) $(MACRO_MODELS) tests/models/icg_asap7.sv scripts/xprop_tb.sv --top xprop_tb +stage=rtl
+		$(SIM) $(RTL_FILES) $(MACRO_MODELS) tests/models/icg_asap7.sv scripts/xprop_tb.sv --top xprop_tb +stage=$(XPROP_RTL_STAGE)
 
 xprop-netlist:
 	@$(RUN_CHECK) --step xprop $(XPROP_BUILD)/$(XPROP_STAGE)_cells.log \
@@ -64,12 +65,15 @@ scan_shift-selftest:
 		$(MAKE) --no-print-directory scan_shift SCAN_DEF=$(SELFTEST_BUILD)/open_scan_enable.def
 
 # CLOCK TREE
+# The stage in the result line is the DEF's file name unless CLOCK_TREE_STAGE
+# is set.
 CLOCK_TREE_BUILD = $(CHECKS_BUILD)/clock_tree
+CLOCK_TREE_STAGE ?=
 
 define clock_tree_corner
 	$(RUN_CHECK) $(1) $(CLOCK_TREE_BUILD)/$(notdir $(basename $(2)))_$(3).log \
 		env CLOCK_DEF=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS="$(4)" \
-		CLOCK_REPORT=$(CLOCK_TREE_BUILD)/$(notdir $(basename $(2)))_$(3).txt $(LAYOUT) scripts/clock_tree.tcl
+		$(if $(CLOCK_TREE_STAGE),CLOCK_STAGE=$(CLOCK_TREE_STAGE) )CLOCK_REPORT=$(CLOCK_TREE_BUILD)/$(notdir $(basename $(2)))_$(3).txt $(LAYOUT) scripts/clock_tree.tcl
 endef
 
 clock_tree:
