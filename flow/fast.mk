@@ -48,6 +48,27 @@ synth-fast floorplan-fast place-fast cts-fast route-fast final-fast flow-ci-fast
 early-fast: rtl-fast
 	@$(MAKE) --no-print-directory early $(FAST_VARS) EARLY_OUT=$(BUILD)/signoff/early_fast
 
+# OWN CHECKS
+# A's five own checks on the fast grade's RTL copy, netlist and latest layouts.
+# Every stage name in the result lines ends in _fast, so that no line of the
+# fast grade can be taken for one of A's.
+CHECKS_FAST_BUILD = $(BUILD)/checks_fast
+FAST_LAYOUT_DEF = $(call latest_layout,$(FLOW_FAST))
+FAST_CLOCK_TREE_DEF = $(call clock_tree_layout,$(FLOW_FAST))
+FAST_LAYOUT_STAGE = $(basename $(notdir $(FAST_LAYOUT_DEF)))_fast
+CHECKS_FAST_VARS = $(FAST_VARS) CHECKS_BUILD=$(CHECKS_FAST_BUILD) XPROP_RTL_STAGE=rtl_fast XPROP_STAGE=synth_fast \
+	SYNTH_STAGE=synth_fast LAYOUT_DEF=$(FAST_LAYOUT_DEF) LAYOUT_STAGE=$(FAST_LAYOUT_STAGE) SCAN_STAGE=$(FAST_LAYOUT_STAGE) \
+	CLOCK_TREE_DEF=$(FAST_CLOCK_TREE_DEF) CLOCK_TREE_STAGE=$(basename $(notdir $(FAST_CLOCK_TREE_DEF)))_fast
+
+.PHONY: checks-fast
+checks-fast: rtl-fast
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(CHECKS_FAST_VARS) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks of the fast grade failed"; \
+	[ $$failed -eq 0 ]
+
 # The fast grade's views are cut from its own layout with its own constraints.
 ifeq ($(STEPPING),fast)
 FLOW_BUILD = $(FLOW_FAST)

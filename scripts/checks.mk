@@ -4,10 +4,18 @@ SELFTEST_BUILD = $(CHECKS_BUILD)/selftest
 RUN_CHECK = scripts/run_check.sh
 OWN_CHECKS = xprop slvt_share spares scan_shift clock_tree
 
-# The latest layout that the flow has written, and the first with a clock tree.
-LAYOUT_DEF ?= $(or $(firstword $(wildcard $(addprefix $(FLOW_BUILD)/,final.def route.def cts.def place.def))),$(FLOW_BUILD)/place.def)
-CLOCK_TREE_DEF ?= $(or $(firstword $(wildcard $(addprefix $(FLOW_BUILD)/,final.def route.def cts.def))),$(FLOW_BUILD)/cts.def)
+# The latest layout that the flow has written in a build folder, and the first
+# with a clock tree.
+latest_layout = $(or $(firstword $(wildcard $(addprefix $(1)/,final.def route.def cts.def place.def))),$(1)/place.def)
+clock_tree_layout = $(or $(firstword $(wildcard $(addprefix $(1)/,final.def route.def cts.def))),$(1)/cts.def)
+LAYOUT_DEF ?= $(call latest_layout,$(FLOW_BUILD))
+CLOCK_TREE_DEF ?= $(call clock_tree_layout,$(FLOW_BUILD))
 FAST_LIBS ?= $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
+
+# Stage names in the result lines. A layout's is its file name unless
+# LAYOUT_STAGE is set.
+SYNTH_STAGE ?= synth
+LAYOUT_STAGE ?=
 
 # SIMULATION MODELS
 # The kit has Verilog for its RVT cells only, so a netlist's LVT and SLVT cells
@@ -59,9 +67,9 @@ checks-b-selftest:
 slvt_share:
 	@status=0; \
 	$(RUN_CHECK) slvt_share $(CHECKS_BUILD)/slvt_share/synth.log \
-		python3 scripts/slvt_share.py $(SYNTH_NETLIST) --stage synth || status=1; \
+		python3 scripts/slvt_share.py $(SYNTH_NETLIST) --stage $(SYNTH_STAGE) || status=1; \
 	$(RUN_CHECK) slvt_share $(CHECKS_BUILD)/slvt_share/layout.log \
-		python3 scripts/slvt_share.py $(LAYOUT_DEF) || status=1; \
+		python3 scripts/slvt_share.py $(LAYOUT_DEF)$(if $(LAYOUT_STAGE), --stage $(LAYOUT_STAGE)) || status=1; \
 	exit $$status
 
 slvt_share-selftest:
@@ -71,7 +79,7 @@ slvt_share-selftest:
 
 # SPARES
 spares:
-	@$(RUN_CHECK) spares $(CHECKS_BUILD)/spares/spares.log python3 scripts/spares.py $(LAYOUT_DEF)
+	@$(RUN_CHECK) spares $(CHECKS_BUILD)/spares/spares.log python3 scripts/spares.py $(LAYOUT_DEF)$(if $(LAYOUT_STAGE), --stage $(LAYOUT_STAGE))
 
 spares-selftest:
 	@python3 scripts/selftest_edit.py remove-spares $(LAYOUT_DEF) $(SELFTEST_BUILD)/fewer_spares.def

@@ -2,6 +2,9 @@ set def_file $::env(CLOCK_DEF)
 set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 set stage [file rootname [file tail $def_file]]
+if {[info exists ::env(CLOCK_STAGE)]} {
+    set stage $::env(CLOCK_STAGE)
+}
 
 proc fail {reason} {
     global stage corner
@@ -22,7 +25,7 @@ if {[catch {
         read_liberty $lib
     }
     read_def $def_file
-    read_sdc constraints/func.sdc
+    read_sdc $::env(FLOW_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
 } message]} {
     fail "cannot load the design: $message"
