@@ -166,3 +166,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.3%
+   * - `016 <016_fast_start.rst>`_
+     - work tree on 98d646c (fast grade SDCs, design file and make include not yet committed)
+     - GDS
+     - +33.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,929
+     - 61.8%
