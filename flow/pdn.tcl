@@ -12,7 +12,7 @@ define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width $::core_m6_width -spacing $::core_m6_spacing -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
@@ -26,8 +26,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # The SRAMs' supply pins are M4 bars across the whole macro, too thin to carry
-# its current sideways. A VDD and a VSS M5 strap every 2.7 um drop onto every
-# bar and rise to the core's M6 straps.
+# its current sideways. A VDD and a VSS M5 strap every 2.7 um (or as the
+# level sets) drop onto every bar and rise to the core's M6 straps.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width $::sram_strap_width -spacing 0.072 -pitch $::sram_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

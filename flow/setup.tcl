@@ -64,6 +64,8 @@ unset_dont_use ICG*
 set ::repair_setup_margin 5
 set ::repair_hold_margin 10
 set ::sram_strap_width 0.12
+set ::core_m6_width 0.288
+set ::core_m6_spacing 0.096
 set ::sram_strap_pitch 2.7
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
     source $::env(LEVEL_SETTINGS)
