@@ -19,7 +19,7 @@ FAST_VARS = THREADS=$(FAST_THREADS) FLOW_BUILD=$(FLOW_FAST) RTL_FILES="$(FAST_RT
 	SHIFT_SDC=$(FAST_SHIFT_SDC) LEVEL_SETTINGS=$(FAST_SETTINGS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_FAST)
 
 .PHONY: rtl-fast function-fast synth-fast floorplan-fast place-fast cts-fast route-fast final-fast \
-	flow-ci-fast equivalence-fast early-fast
+	flow-ci-fast equivalence-fast early-fast check-floorplan-fast
 
 $(FAST_DIR)/rtl.sums: flow-force
 	$(call input_sums,$(FROZEN_RTL_FILES) $(FAST_PATCHES),)
@@ -42,7 +42,7 @@ rtl-fast: $(FAST_RTL_FILES)
 function-fast: rtl-fast
 	signoff run $(SIGNOFF_CONFIG_FAST) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_fast
 
-synth-fast floorplan-fast place-fast cts-fast route-fast final-fast flow-ci-fast equivalence-fast: rtl-fast
+synth-fast floorplan-fast place-fast cts-fast route-fast final-fast flow-ci-fast equivalence-fast check-floorplan-fast: rtl-fast
 	@$(MAKE) --no-print-directory $(@:-fast=) $(FAST_VARS)
 
 early-fast: rtl-fast

@@ -267,7 +267,7 @@ flow-ci-check:
 		exit $$status
 
 check-floorplan: $(FLOW_BUILD)/place.odb
-	$(LAYOUT) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 # The check must fail on a bad layout: a tag macro left unflipped, a request
 # pin moved to the left edge, a stacked macro moved up one M4 pitch (leaving
