@@ -202,9 +202,11 @@ ifeq ($(STEPPING),b)
 	$(MAKE) --no-print-directory xor
 	cp $(XOR_RESULT) $(VIEWS_DIR)/base_xor.csv
 endif
-# The chip must be able to take either grade in the same place.
+# The chip must be able to take either grade in the same place. The fast
+# grade's grid is stronger below M8, so its supply pins are compared on the M8
+# and M9 straps, where the chip connects.
 ifeq ($(STEPPING),fast)
-	python3 scripts/check_views.py lef $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/check_views.py lef --supply-layers M8,M9 $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
 endif
 	python3 scripts/views_manifest.py --target "make views STEPPING=$(STEPPING)" \
 		$(VIEWS_DIR) $(addprefix $(VIEWS_DIR)/,$(SMALL_VIEWS) $(DESIGN_TOP).v $(DESIGN_TOP).def \
@@ -219,7 +221,8 @@ views-update:
 
 # The comparison of the two abstracts, and that of an abstract with its DEF,
 # must fail on a bad LEF: a pin moved up one M4 track (0.048 um), a pin left
-# out, and a block 0.054 um wider.
+# out, and a block 0.054 um wider. The comparison on the supply straps alone
+# must fail on an M9 VDD strap moved by 0.048 um.
 VIEWS_FAULTS = $(BUILD)/views/faults
 views-fault:
 	@mkdir -p $(VIEWS_FAULTS)
@@ -239,7 +242,12 @@ views-fault:
 			grep "^FAIL .*$$item" $$log || { echo "check_views $$mode failed $$name, but not on $$item"; exit 1; }; \
 		done; \
 	done
-	@echo "both comparisons of the abstract fail on all three faults"
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && /LAYER M9/ { strap = 1 } strap && !moved && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; moved = 1 } 1' \
+		$(VIEWS_REFERENCE_LEF) > $(VIEWS_FAULTS)/moved_strap.lef
+	@if python3 scripts/check_views.py lef --supply-layers M8,M9 $(VIEWS_REFERENCE_LEF) $(VIEWS_FAULTS)/moved_strap.lef \
+		> $(VIEWS_FAULTS)/moved_strap.log 2>&1; then echo "check_views lef passed an M9 supply strap moved one track"; exit 1; fi
+	grep "^FAIL pin VDD" $(VIEWS_FAULTS)/moved_strap.log
+	@echo "both comparisons of the abstract fail on all three faults, and the supply-strap comparison on a moved M9 strap"
 
 # CHECKS
 EARLY_OUT ?= $(BUILD)/signoff/early

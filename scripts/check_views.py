@@ -131,28 +131,41 @@ def compare_pins(first, second, first_name, second_name, shapes_of):
             if first[name][key] != second[name][key]:
                 failures.append(f"FAIL pin {name}: {key} {first[name][key]} against {second[name][key]}")
         if shapes_of(first[name]) and shapes_of(first[name]) != shapes_of(second[name]):
-            only_first = sorted(first[name]["shapes"] - second[name]["shapes"])
-            only_second = sorted(second[name]["shapes"] - first[name]["shapes"])
+            only_first = sorted(shapes_of(first[name]) - shapes_of(second[name]))
+            only_second = sorted(shapes_of(second[name]) - shapes_of(first[name]))
             example = (only_first or only_second)[0]
             failures.append(f"FAIL pin {name}: shapes differ, {len(only_first)} only in {first_name} and "
                             f"{len(only_second)} only in {second_name}, first {example}")
     return failures
 
 
-def check_lef_pair(reference_path, changed_path):
+def check_lef_pair(reference_path, changed_path, supply_layers=None):
+    """With supply_layers, supply pins are compared on those layers alone,
+    where the chip connects, since the grid below them may differ."""
     reference, changed = read_lef(reference_path), read_lef(changed_path)
     failures = []
+
+    def shapes_of(pin):
+        if not supply_layers or pin["use"] not in ("POWER", "GROUND"):
+            return pin["shapes"]
+        return {shape for shape in pin["shapes"] if shape[0] in supply_layers}
+
+    for name, pin in reference["pins"].items():
+        if supply_layers and pin["use"] in ("POWER", "GROUND") and not shapes_of(pin):
+            failures.append(f"FAIL pin {name}: no shape on {', '.join(supply_layers)}")
     if reference["size"] != changed["size"]:
         failures.append(f"FAIL size: {reference['size']} nm against {changed['size']} nm")
     if reference["other"] != changed["other"]:
         failures.append("FAIL header: class, origin, foreign or symmetry differ")
-    failures += compare_pins(reference["pins"], changed["pins"], "A", "B", lambda pin: pin["shapes"])
+    failures += compare_pins(reference["pins"], changed["pins"], "A", "B", shapes_of)
     for layer in sorted({shape[0] for shape in reference["obs"] | changed["obs"]}):
         first = {shape for shape in reference["obs"] if shape[0] == layer}
         second = {shape for shape in changed["obs"] if shape[0] == layer}
         if first != second:
             failures.append(f"FAIL obstruction {layer}: {len(first ^ second)} rectangles differ")
     summary = f"{len(reference['pins'])} pins, size {reference['size'][0] / 1000} x {reference['size'][1] / 1000} um"
+    if supply_layers:
+        summary += f", supply pins on {', '.join(supply_layers)}"
     return failures, f"abstracts agree: {summary}, {len(reference['obs'])} obstruction rectangles"
 
 
@@ -236,6 +249,7 @@ def main():
     command = commands.add_parser("lef", help="the abstracts of A and B agree")
     command.add_argument("reference")
     command.add_argument("changed")
+    command.add_argument("--supply-layers", help="compare supply pins on these layers alone, comma separated")
     command = commands.add_parser("def", help="an abstract's size and pins equal its layout's")
     command.add_argument("lef")
     command.add_argument("def_file")
@@ -246,7 +260,8 @@ def main():
 
     try:
         if args.command == "lef":
-            failures, summary = check_lef_pair(args.reference, args.changed)
+            layers = args.supply_layers.split(",") if args.supply_layers else None
+            failures, summary = check_lef_pair(args.reference, args.changed, layers)
         elif args.command == "def":
             failures, summary = check_lef_def(args.lef, args.def_file)
         else:
