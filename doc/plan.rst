@@ -330,3 +330,122 @@ In all, 35 spare gates and three spare flops are used (runs record 012 lists eac
      - 30 um (52 um to the flops' scan neighbours)
 
 In shift mode ``clk`` and ``pclk`` are one tester clock, and the ``pclk`` tree is the shorter at FF, so the new path from CTRL bit 7 to its shadow needs hold delay that no new cell may give. On A, the same path from ``FILL_DIS`` reads +43.9 ps at FF in shift with seven hold buffers, and about -49 ps without them. The B path takes an XOR2 with one input on its tie, three spare buffers and two inverter pairs, with the wire between groups 71 and 72, and reads +23.6 ps. The path from ``apb_pwdata[7]``, which has no input register, takes a spare buffer first, as every port has one, then an XOR2 with one input on its tie and an inverter pair, and reads +25.9 ps.
+
+Fast grade
+----------
+
+The fast grade (``pigfish_vtu_fast``) is the unit for the core's faster speed grade. It has the B stepping's function, laid out anew for an 800 ps ``clk`` (1.25 GHz) at SS. It is a new base-layer build and not a respin, so cells may be placed and sized freely. The A and B steppings stay as released at 900 ps. The fast grade has its own RTL copy (``build/fast/rtl``, the frozen RTL with the B patch), design file, constraints and build folder, so B's synthesis, bench and equivalence never read them, and its bench runs B's list at 0.8 ns. The outline, pins, layers, SLVT cap, scan and spare rules are A's, so the chip can take either part.
+
+The layout keeps A's floorplan, macro and pin placement, clock tree settings, and scan and spare scripts. It differs from A in its constraints, synthesis at 800 ps, a hold repair margin of 15 ps and a stronger grid over the SRAM columns.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+Setup and hold uncertainty (27 and 8 ps), on-chip variation and the 10% derate of the SRAM views are A's. ``pclk`` and scan shift stay at 10 ns. Each port budget keeps its share of the period, which is 45% for the request and translation links, 40% for context, invalidation and scan, 50% for the dispatch credit and 55% for the L2 walk port. Every ``set_max_delay`` bound, on resets and crossings in both modes, is one core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - path or budget, SS with derates
+     - 900 ps
+     - 800 ps
+   * - cycle after 27 ps of setup uncertainty
+     - 873 ps
+     - 773 ps
+   * - request and translation links
+     - 405 ps
+     - 360 ps
+   * - context, invalidation and scan
+     - 360 ps
+     - 320 ps
+   * - dispatch credit
+     - 450 ps
+     - 400 ps
+   * - L2 walk port
+     - 495 ps
+     - 440 ps
+   * - APB, of ``pclk``
+     - 4 ns
+     - 4 ns
+   * - resets and crossings, ``set_max_delay``
+     - 900 ps
+     - 800 ps
+   * - CMP, about 480 ps: left for wire and skew
+     - 393 ps
+     - 293 ps
+   * - ``xlat_ready`` after its budget
+     - 468 ps
+     - 413 ps
+   * - ``l2_req_ready`` after its budget
+     - 378 ps
+     - 333 ps
+   * - ``disp_credit`` from the corner register after its budget
+     - 423 ps
+     - 373 ps
+
+``l2_req_ready`` keeps +70.8 ps on the first fast layout and +74.2 ps on A's layout timed at 800 ps (runs record 016). Its register sees the clock about 40 ps before the reference pin from which the budget counts.
+
+Fill and sweep write
+~~~~~~~~~~~~~~~~~~~~
+
+The fill and sweep write runs in one cycle from a tag macro's read data through the compare and the way choice (same page, invalid way, pseudo-LRU victim) to ``we_in`` of the bank's eight macros. It was the worst setup path of run 008's layout (bank 1, way 1 to way 3), which the review of this plan reckoned at about 813 ps, so at 800 ps it was expected to miss by about 40 ps, of which about 318 ps is macro delay, setup and clock spread that sizing cannot move. Two cures were held ready, to be chosen before placement: the compare, the pseudo-LRU state and one write-enable driver per macro column placed at the tag pins, or a registered way choice as an RTL patch on the fast copy, at the cost of one more GEN slot per fill.
+
+Neither was needed, and the fast grade's RTL is B's without a timing patch. On A's layout timed at 800 ps the path misses by 3.1 ps at one of 32 endpoints. Synthesis at 800 ps shortens it by 54 ps (13 stages instead of 16), and with the flow's repair it met at +33.7 ps by the flow's reports in the first fast run (runs record 016). It was the worst path of run 017 at +35.7 ps and is not among the ten worst endpoints of run 018. The output queue's flags and page counters, which missed by up to 36.8 ps on A's layout at 800 ps, closed the same way. These slacks rest on the typical-only SRAM views and are estimates.
+
+Thresholds and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 800 ps gives 7.5% SLVT cells, against 4.8% for A at 900 ps. Repair at placement raises the share to 11 to 14%, and repair after the tree brings it back down. The final layouts of runs 016 to 018 hold 4.09%, 4.00% and 3.95% (A 3.05%). The flow stops any step that leaves more than 25%.
+
+The clock tree is built with A's settings. The fast grade's tree is 22 to 28 ps longer than A's at SS (runs record 016), and setup closed with it.
+
+Hold margin
+~~~~~~~~~~~
+
+The fast limits ask for at least +6 ps of hold at FF in both modes, because the top's flat run reads the block's hold up to 6 ps worse and more SLVT shortens the fast corner's paths. The flow repairs hold on global-route parasitics, and the final extraction took 3.3 to 6.8 ps off the repaired figure in runs 016 to 018. With A's margin of 10 ps the first fast layout ended at +6.7 ps, and on A sign-off read 0.2 ps below the flow. We therefore repair the fast grade's hold to 15 ps. It ended at +10.7 ps in run 017 and +8.2 ps in run 018, at a cost of about 1,400 hold buffers and 100 um2 of cells.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Straps, each a VDD and a VSS strap per pitch
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - A and B (um)
+     - fast grade (um)
+   * - M1, M2
+     - across
+     - 0.018, every row
+     - as A
+   * - M5, core
+     - up
+     - 0.12 every 10.8
+     - as A
+   * - M5, over each SRAM
+     - up
+     - 0.12 every 2.7
+     - 0.12 every 1.35
+   * - M6
+     - across
+     - 0.288, 0.096 apart, every 10.8
+     - 0.544, 0.288 apart, every 10.8
+   * - M7
+     - up
+     - 0.544, 0.288 apart, every 10.8
+     - as A
+   * - M8, M9
+     - across, up
+     - 1.6 every 10.8
+     - as A
+
+The fast limits scale macro power with the clock to 3.4 mW for each ``128x64`` and 5.7 mW for each ``64x256`` macro. The static drop grows with the current, so the released grid's 1.65% becomes about 1.65% x 900/800 = 1.86%. The chip's grid keeps 1.35% of the 3% budget on VDD with A, and the block stays at 1.65% per rail so that the chip keeps the same 1.35% with either part. On the first fast layout sign-off read 1.84% on VDD (12.9 mV at the way 3 tag macro of bank 1) and 1.18% on VSS (runs record 018).
+
+A macro's current comes down the M7 straps, runs along a core M6 strap for up to 5.4 um to the macro grid's M5 straps, and then along the 0.096 um M4 bars inside the macro. Both parts were strengthened:
+
+* Macro straps every 1.35 um give each bar twice the vias, and no bar carries current for more than about 0.68 um. Alone they bring the drop to 1.59%.
+* Core M6 straps of 0.544 um, the widest entry of the M6 width table in the technology LEF, take the width and spacing of the M7 straps. M6 straps of 0.576 um alone gave 1.52%, but that width lies off the table.
+* Together they give 1.49% on the first fast layout (ranked with the M6 straps 0.096 um apart) and 1.48% on run 018's own layout, an estimate with the first layout's instance power.
+
+Wider macro straps (0.216 um, 1.64%) did less. M7 straps of 0.8 um gave 1.49% but lie off the M7 width table. M6 straps added to the macro grid replace the core's M6 straps over the macros and raised the drop to 3.11%. The new straps take 6.5% of the M5 and 6.1% of the M6 routing resources, and global routing of run 018 ended without overflow.

@@ -176,3 +176,23 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,929
      - 61.8%
+   * - `017 <017_fast_hold.rst>`_
+     - 5ba7131
+     - GDS
+     - +35.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 10,031
+     - 62.1%
+   * - `018 <018_fast_grid.rst>`_
+     - 4147a60
+     - GDS
+     - +30.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 10,086
+     - 62.2%
