@@ -34,10 +34,11 @@ help:
 # chains then never rewrite the copy at once.
 # The fast grade's flow is a fourth chain, with its equivalence check, early
 # sign-off and floorplan check.
-# The flow keeps its pinned 8 threads, the fast grade's its 4, and each
-# function run takes 4 cores instead of SIGNOFF_JOBS. The two flow chains end
-# well before the function runs, which then have the machine's 15 cores.
-CI_SIGNOFF_JOBS ?= 4
+# The flow keeps its pinned 8 threads and the fast grade's its 4. Each function
+# run takes 7 cores. At 4, its bench runs waited behind the bench, coverage and
+# mutant compiles, each on one core, with half the machine idle. The two flow
+# chains end within about 25 minutes, well before the function runs.
+CI_SIGNOFF_JOBS ?= 7
 test:
 	scripts/ci_steps.sh SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) --first rtl-b --old-file $(B_DIR)/rtl.sums \
 		-- function \
