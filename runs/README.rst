@@ -196,3 +196,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 10,086
      - 62.2%
+   * - `019 <019_fast_signoff.rst>`_
+     - 807ef4c (layout of 018)
+     - whole sign-off, PASS
+     - +30.4 (+37.4)
+     - 0
+     - +8.2 (+9.0)
+     - 0
+     - 0
+     - 10,086
+     - 62.2%

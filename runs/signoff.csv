@@ -49,3 +49,28 @@ pigfish_vtu_b,setup_slack_ns,0.073131
 pigfish_vtu_b,synth_cells,55912
 pigfish_vtu_b,timed_endpoints,53988
 pigfish_vtu_b,wire_length_um,543824
+pigfish_vtu_fast,bench_credit_loop_cycles,1
+pigfish_vtu_fast,bench_cycles,9407
+pigfish_vtu_fast,bench_fill_drain_cycles,8
+pigfish_vtu_fast,bench_fill_resume_after_sweep_cycles,175
+pigfish_vtu_fast,bench_fill_resume_cycles,435
+pigfish_vtu_fast,bench_first_page_cycles,5
+pigfish_vtu_fast,bench_hit_pages_per_kcycle,3936
+pigfish_vtu_fast,bench_lanes,4
+pigfish_vtu_fast,bench_miss_walk_start_cycles,9
+pigfish_vtu_fast,bench_pwc_hit_walk_reads,8
+pigfish_vtu_fast,bench_pwc_miss_walk_reads,24
+pigfish_vtu_fast,cell_area_um2,10086.2
+pigfish_vtu_fast,core_area_um2,50254.1
+pigfish_vtu_fast,die_area_um2,50254.1
+pigfish_vtu_fast,excepted_endpoints,300
+pigfish_vtu_fast,exceptions,10
+pigfish_vtu_fast,hit_pages_per_lane_kcycle,984
+pigfish_vtu_fast,hold_slack_ns,0.008963
+pigfish_vtu_fast,max_delays_ns,0.8
+pigfish_vtu_fast,period_ns,0.8
+pigfish_vtu_fast,power_mw,214.565
+pigfish_vtu_fast,setup_slack_ns,0.037424
+pigfish_vtu_fast,synth_cells,55555
+pigfish_vtu_fast,timed_endpoints,53992
+pigfish_vtu_fast,wire_length_um,539786
