@@ -288,3 +288,95 @@ The A views come from the signed-off layout. The LEF is 264.384 by 190.08 um wit
 The FF values are 0.55 to 0.57 of the SS values on every clock-to-output arc.
 
 The B views have not been made, because the B layout has not been built yet. Once it is, ``make views STEPPING=b`` and ``make views-update STEPPING=b`` give ``views/b``, and B's sign-off configuration takes the same ``[[rebuilt]]`` entries for ``views/b`` with one more for ``base_xor.csv``. The thread count of the flow (8) was not tried for the views, and the models were checked for plausibility only, not against a flat timing run at the top.
+
+Fast grade
+----------
+
+The fast grade (``pigfish_vtu_fast``) runs the B stepping's function at 1.25 GHz (``clk`` 800 ps). It is a layout of its own, not a respin: it was synthesized for 800 ps and placed, clocked and routed anew, in the released outline, with the same pins on the same edges and tracks, the same M8 and M9 supply straps, the same layers, scan chains and spare rules. A top built on the released views takes the fast views in the same place. ``make views STEPPING=fast`` writes them from ``build/flow_fast`` into ``build/views/fast``, and ``views/fast`` holds the committed small views and the manifest.
+
+What differs from the B stepping:
+
+* Timing. The port budgets keep their share of the period (table below), and every bound between ``clk`` and ``pclk`` and from the reset pins is 800 ps, in both modes (``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``).
+* Netlist. The cells, their sizes and thresholds, the clock tree and the spare cells are those of the fast layout. No instance name or net of the B netlist carries over, so an ECO on one part does not apply to the other.
+* Grid. Below M8 the grid is stronger over the SRAM columns: the macro straps on M5 come every 1.35 um instead of 2.7 um, and the core's M6 straps are 0.544 um wide instead of 0.288 um (*Pigfish-VTU plan*, Fast grade). The abstract's supply pins therefore carry other shapes on M5 and M6 than the released part's. The chip connects on M8 and M9 only, where the two parts are equal, and the views' build compares every signal pin shape for shape and the supply pins on M8 and M9 with the released LEF.
+* Function. ``CTRL`` bit 7 and the fill suppression are those of the B stepping, in ordinary cells. Software tells the fast grade from A as it tells B from A.
+
+.. list-table:: Port budgets of the fast grade
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - budget outside the block
+     - note
+   * - ``req_*``, ``xlat_*``, both ways
+     - 360 ps
+     - ``xlat_ready`` reaches the output register enables and the credit count in the same cycle
+   * - ``ctx_*``, ``inv_*``, both ways
+     - 320 ps
+     -
+   * - ``disp_credit_*`` out
+     - 400 ps
+     -
+   * - ``l2_*``, both ways
+     - 440 ps
+     - ``l2_req_ready`` reaches the walker's request register in the same cycle
+   * - ``apb_*``
+     - 4 ns of ``pclk``
+     -
+   * - ``scan_*``
+     - 320 ps in the functional mode, 4 ns in shift
+     - ``scan_en`` is held at 0 in the functional mode
+   * - ``rst_n``, ``presetn``
+     - at most 800 ps to the first synchronizer stage
+     - asynchronous, no hold requirement
+
+The clock latencies below were measured on the extracted fast layout of run 018 by the clock-tree check (``make checks-fast``). Macro arrivals rest on the typical-only SRAM views and are estimates.
+
+.. list-table:: Clock insertion delay, fast grade (ps)
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - clock
+     - sinks
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - port registers
+     - 244 to 265
+     - 145 to 157
+   * - ``clk``
+     - 34 SRAM macros
+     - 254 to 277
+     - 151 to 170
+   * - ``pclk``
+     - port registers
+     - 91 to 93
+     - 50 to 52
+
+The fast layout holds 3.33% of its cell area in spare cells, the farthest row site 10.6 um from a group, with 5 spare flops on ``clk`` and 4 on ``pclk`` on the chains (``make checks-fast``, run 018's layout). None is in use.
+
+Sign-off puts the mean arrival of ``clk`` at the fast grade's port registers at 236 ps at SS, 176 ps at TT and 142 ps at FF, with 11.0 ps of port skew at SS, and that of ``pclk`` at 84, 60 and 47 ps (run 019). The fast grade leaves +37.4 ps of setup slack at SS and +9.0 ps of hold slack at FF inside the block, so the top's flat run keeps the same +6 ps of hold margin as with the released part.
+
+At the workload, sign-off puts the fast grade at 214.6 mW at TT, 187.5 mW of it in the SRAMs, whose power is the limits' scaled figure of 3.4 and 5.7 mW a macro (an estimate). The released part draws 190.8 mW.
+
+.. list-table:: Static drop inside the block and the share left to the chip, of 3% per rail
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - part
+     - VDD, block
+     - VDD, chip
+     - VSS, block
+     - VSS, chip
+   * - A and B, 1.11 GHz (run 015)
+     - 1.64%
+     - 1.36%
+     - 1.33%
+     - 1.67%
+   * - fast grade, 1.25 GHz (run 019)
+     - 1.49%
+     - 1.51%
+     - 1.08%
+     - 1.92%
+
+The fast grade's limit is 1.65% per rail, so a chip grid planned for the released part's 1.35% on VDD takes either part. The block's figures hold each M9 strap at the supply over its whole length, as in the released part.
