@@ -210,7 +210,7 @@ These are the cases of the B patch (fill suppression and ``PWC_MISS``) that the 
 Fast grade
 ----------
 
-The fast grade's plan and limits were checked before its layout started, against the budgets at 800 ps, at the limits and across mode changes, and the cases below were found. Where the covering sign-off run has not been made yet, the table names the fast grade's sign-off, run 019.
+The fast grade's plan and limits were checked before its layout started, against the budgets at 800 ps, at the limits and across mode changes, and the cases below were found. The fast grade's whole sign-off is run 019 (SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -225,24 +225,24 @@ The fast grade's plan and limits were checked before its layout started, against
      - The bank's fill and sweep write runs in one cycle from a tag macro's read through the compare and the way choice to the write enables of eight macros. It was the worst setup path of run 008's layout (bank 1, way 1 to way 3), reckoned at about 813 ps, so at 800 ps it would miss by about 40 ps, of which about 318 ps is macro delay, setup and clock spread that sizing cannot move.
      - high
      - Decide its closure before placement: the compare, the pseudo-LRU state and one enable driver per macro column at the tag pins, or a registered way choice as an RTL patch on the fast copy. Answer: neither was needed. On A's layout timed at 800 ps it misses by 3.1 ps at one endpoint, and after synthesis at 800 ps and the flow's repair it met without an RTL change.
-     - runs 016 (+33.7 ps) and 017 (+35.7 ps), run 018 (not among the ten worst endpoints), fast grade sign-off (run 019)
+     - runs 016 (+33.7 ps) and 017 (+35.7 ps), run 018 (not among the ten worst endpoints), run 019 (setup +37.4 ps, worst path in the splitter)
    * - F2
      - At 800 ps the macros draw about 13% more current, and the released grid then drops about 1.85% on VDD against the block's share of 1.65%. With the chip's 1.35% on VDD the rail would exceed 3%.
      - medium
      - The block keeps 1.65% per rail, and the grid over the SRAM columns is strengthened: macro straps every 1.35 um and core M6 straps of 0.544 um. Sign-off read 1.84% with the released grid on the first fast layout.
-     - run 018 (solver estimate 1.48%), ir check of the fast grade sign-off (run 019)
+     - run 018 (solver estimate 1.48%), run 019 (ir passed, 1.49% VDD, 1.08% VSS)
    * - F3
      - Hold repaired only to zero slack at FF would leave nothing for the top's flat run, which reads the block's hold up to 6 ps worse, and more SLVT shortens the fast corner's paths.
      - medium
      - A goal of at least +6 ps (``hold_slack_ns``) in the fast limits, and a hold repair margin of 15 ps in the fast grade's settings. Repair to 10 ps left +6.7 ps.
-     - runs 017 (+10.7 ps) and 018 (+8.2 ps), goals check of the fast grade sign-off (run 019)
+     - runs 017 (+10.7 ps) and 018 (+8.2 ps), run 019 (goals passed, +9.0 ps at FF)
    * - F4
      - The released shift SDC bounds the resets at 900 ps, above the 800 ps limit on every ``set_max_delay``, and the bench runs the workload at 0.9 ns unless told otherwise, so the power figure and the drop would be taken at the wrong period. The released SDCs are committed views and cannot change.
      - medium
      - The fast grade has its own func and shift SDCs with 800 ps bounds, and its own design file with ``+period_ns=0.8`` on every bench run.
-     - sdc, power and ir checks of the fast grade sign-off (run 019)
+     - run 019 (sdc, power and ir passed, bench run at 0.8 ns)
    * - F5
      - A timing patch written into B's RTL copy would break B's equivalence, move its cell count off the record and be lost on the next rebuild of that copy.
      - high
      - The fast grade has its own RTL copy (``build/fast/rtl``), design file and build folder. B's are never touched.
-     - A and B sign-off after the fast grade is committed, with their view manifests rebuilt byte for byte. Not yet run
+     - A's and B's view manifests rebuilt byte for byte after the fast grade's flow changes (runs record 020), and A's release run on that commit (runs record 020)
