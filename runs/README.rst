@@ -206,3 +206,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 10,086
      - 62.2%
+   * - `020 <020_release_1_0_1.rst>`_
+     - 40886d6 (layouts of 011 and 012)
+     - A release run, PASS; CI on a clean clone
+     - +62.4 (+73.1)
+     - 0
+     - +7.8 (+7.6)
+     - 0
+     - 0
+     - 9,936
+     - 61.8%
