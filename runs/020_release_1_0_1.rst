@@ -13,7 +13,7 @@ Rebuilt layouts
 Release runs
 ------------
 
-A's release run: ``signoff run signoff/pigfish_vtu.toml -j 12 --release`` on the working checkout at 40886d6, alone on the machine, in 4,900 s or so (19:07 to 20:41). The verdict was SIGNOFF PASS, 30 passed, with frozen, antenna, levels and faults not applicable, and every figure equal to release 1.0's: setup +73.1 ps at SS, hold +7.6 ps at FF (the new goal of at least +6 ps passed, 7 of 7 goals), drop 1.64% on VDD, power 190.8 mW, mutants 29 of 30 and 18 of 20. The files that A's sign-off reads did not change from 40886d6 to the release commit: only documents, the fast grade's records and its rows of ``runs/signoff.csv`` were added.
+A's release run: ``signoff run signoff/pigfish_vtu.toml -j 12 --release`` on the working checkout at 40886d6, alone on the machine, in about 94 minutes (19:07 to 20:41). The verdict was SIGNOFF PASS, 30 passed, with frozen, antenna, levels and faults not applicable, and every figure equal to release 1.0's: setup +73.1 ps at SS, hold +7.6 ps at FF (the new goal of at least +6 ps passed, 7 of 7 goals), drop 1.64% on VDD, power 190.8 mW, mutants 29 of 30 and 18 of 20. The files that A's sign-off reads did not change from 40886d6 to the release commit: only documents, the fast grade's records and its rows of ``runs/signoff.csv`` were added.
 
 ::
 
@@ -24,7 +24,7 @@ A's release run: ``signoff run signoff/pigfish_vtu.toml -j 12 --release`` on the
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF PASS pigfish_vtu: 30 passed; not applicable: frozen, antenna, levels, faults
 
-B's release run was not made on this commit. A release run took about 80 minutes alone, and there was no time for a second one within this work. B's layout is byte for byte the one that passed its release run in release 1.0 (run 015), its function checks passed in the clean-clone CI below, and ``signoff run signoff/pigfish_vtu_b.toml --only slack`` on it gave +73.1 ps and +7.5 ps again (runs record 015, "Worst paths"). A first A release run, started at 15:19, was ended when a second sign-off run was started into the same folder by mistake. Its results are not used.
+B's release run was not made on this commit. A release run took about 94 minutes alone, and there was no time for a second one within this work. B's layout is byte for byte the one that passed its release run in release 1.0 (run 015), its function checks passed in the clean-clone CI below, and ``signoff run signoff/pigfish_vtu_b.toml --only slack`` on it gave +73.1 ps and +7.5 ps again (runs record 015, "Worst paths"). A first A release run, started at 15:19, was ended when a second sign-off run was started into the same folder by mistake. Its results are not used.
 
 CI time
 -------
