@@ -245,4 +245,4 @@ The fast grade's plan and limits were checked before its layout started, against
      - A timing patch written into B's RTL copy would break B's equivalence, move its cell count off the record and be lost on the next rebuild of that copy.
      - high
      - The fast grade has its own RTL copy (``build/fast/rtl``), design file and build folder. B's are never touched.
-     - A's and B's view manifests rebuilt byte for byte after the fast grade's flow changes (runs record 020), and A's release run on that commit (runs record 020)
+     - A's and B's view manifests rebuilt byte for byte after the fast grade's flow changes (runs record 020), and the release runs of A and B at release 1.1, whose equivalence, record and rebuilt checks passed (runs record 021)

@@ -216,3 +216,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936
      - 61.8%
+   * - `021 <021_release_1_1.rst>`_
+     - b0e7bf6 (layouts of 011, 012 and 018)
+     - release of A, B and the fast grade, PASS
+     - (+73.1 A and B, +37.4 fast grade)
+     - 0
+     - (+7.6 A, +7.5 B, +9.0 fast grade)
+     - 0
+     - 0
+     - 9,936 (A and B), 10,086 (fast grade)
+     - 61.8% (A and B), 62.2% (fast grade)
