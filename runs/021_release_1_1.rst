@@ -142,12 +142,34 @@ Lines from the reports::
 CI time
 -------
 
-CI runs ``make test`` on a clean checkout with an empty ``HOME``. The CI run of b0e7bf6, with each function run at 7 cores (``CI_SIGNOFF_JOBS``), passed in 3,361 s, as the CI service reported it. Its step times were not kept. Before the chains (6fcba28) CI took 4,947 s, and the clean clone of 807ef4c, with 4 cores for each function run and beside the fast grade's whole sign-off, took 5,230 s (record 020). The aim of 30 minutes is still not reached.
+CI runs ``make test`` on a clean checkout with an empty ``HOME``. Before the chains (6fcba28) CI took 4,947 s. The clean clone of 807ef4c, with 4 cores for each function run and beside the fast grade's whole sign-off, took 5,230 s (record 020). The CI run of b0e7bf6, with each function run at 7 cores (``CI_SIGNOFF_JOBS``), passed in 3,361 s, as the CI service reported it, without step times.
 
-The floor is one build of the locked bench, which every function check compiles on its own. Verilator writes the bench's top module as one C++ file of 13.5 MB (``Vbench_pigfish_vtu_tb__0.cpp``), and that file alone takes the build's time: in A's release run of record 020 the bench build started at 19:08:34, every other object file was written by 19:09:15, and that one at 19:35:44, 27 minutes later. The sign-off command compiles it with ``make -j N`` at ``-O1``, so more cores do not shorten it. The file is 13.5 MB in the netlist benches too, so it is the bench's own code, and the bench is locked. The mutant check compiles it once more after its proof model, and in CI the two function runs and the flows share the machine's cores. So CI cannot end before about 27 minutes of compiling plus the mutant runs, and ran in 56 minutes.
+A clean clone of 03fb8a1 (this record's commit, whose files that CI reads equal b0e7bf6's), with an empty build folder and an empty ``HOME``, ran ``.ci/run`` alone on the machine from 01:38 to 02:35 on 25 December 2026: 14 of 14 steps passed in 3,379 s.
+
+.. list-table:: Steps of the clean-clone CI of 03fb8a1
+   :header-rows: 1
+
+   * - chain
+     - steps and wall time
+   * - A's function checks
+     - ``function`` 3,377 s
+   * - B's function checks
+     - ``function-b`` 3,378 s
+   * - A and B flow
+     - ``flow-ci`` 364 s, ``equivalence`` 21 s, ``early`` 253 s, ``check-floorplan`` 5 s, ``final`` 89 s, ``equivalence-b`` 570 s, ``xor`` 134 s (1,436 s)
+   * - fast grade flow
+     - ``flow-ci-fast`` 486 s, ``equivalence-fast`` 24 s, ``early-fast`` 359 s, ``check-floorplan-fast`` 6 s (875 s)
+
+The aim of 30 minutes is still not reached. The time is that of the function runs, and within them of the sign-off command's mutant check (A: bench 1,587 s, coverage 1,645 s, mutants 3,374 s). Its logs in ``build/signoff/function`` show two builds of the locked bench one after the other:
+
+* Verilator writes the bench's top module as one C++ file of 13.5 MB (``Vbench_pigfish_vtu_tb__0.cpp``), and that file alone takes each build's time. The bench build's make file was written at 01:39:12 and that object at 02:04:31. In A's release run of record 020 every other object of the same build was written within 41 s of its start, and that one 27 minutes later. The sign-off command compiles with ``make -j N`` at ``-O1``, so more cores do not shorten it. The file is 13.5 MB in the netlist benches too, so it is the bench's own code, and the bench is locked.
+* The mutant check started its mutated netlist only when the bench build had ended (02:04:33), then built the bench again with the mutants (02:05:34 to 02:29:34), then ran them.
+
+So each function run takes two bench builds in a row, about 50 minutes, before the mutant runs, and CI cannot end before that. Running the mutant check in a sign-off run of its own was not tried, and whether it would still wait for a bench build of its own is not known.
 
 Not run or not judged in full
 -----------------------------
 
 * ``make signoff`` was not run in one go from a clean checkout at the release commit. Its seven steps ran one by one on the working checkout's build folder, whose layouts equal the committed manifests.
-* The CI time of b0e7bf6 has no step times, and no clean clone of it was timed on this machine.
+* The CI run of b0e7bf6 has no step times. The clean clone that was timed is 03fb8a1, which adds only documents.
+* The mutant check was not tried in a sign-off run of its own in CI.
