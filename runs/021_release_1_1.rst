@@ -163,7 +163,7 @@ A clean clone of 03fb8a1 (this record's commit, whose files that CI reads equal 
 The aim of 30 minutes is still not reached. The time is that of the function runs, and within them of the sign-off command's mutant check (A: bench 1,587 s, coverage 1,645 s, mutants 3,374 s). Its logs in ``build/signoff/function`` show two builds of the locked bench one after the other:
 
 * Verilator writes the bench's top module as one C++ file of 13.5 MB (``Vbench_pigfish_vtu_tb__0.cpp``), and that file alone takes each build's time. The bench build's make file was written at 01:39:12 and that object at 02:04:31. In A's release run of record 020 every other object of the same build was written within 41 s of its start, and that one 27 minutes later. The sign-off command compiles with ``make -j N`` at ``-O1``, so more cores do not shorten it. The file is 13.5 MB in the netlist benches too, so it is the bench's own code, and the bench is locked.
-* The mutant check started its mutated netlist only when the bench build had ended (02:04:33), then built the bench again with the mutants (02:05:34 to 02:29:34), then ran them.
+* The mutant check's step that writes the mutated netlist was issued at 01:39:20 and its log ended at 02:04:33, two seconds after the bench build, although the step's own tool time was 1.3 s. The mutant check then built the bench again with the mutants (02:05:34 to 02:29:34) and ran them.
 
 So each function run takes two bench builds in a row, about 50 minutes, before the mutant runs, and CI cannot end before that. Running the mutant check in a sign-off run of its own was not tried, and whether it would still wait for a bench build of its own is not known.
 
@@ -173,3 +173,4 @@ Not run or not judged in full
 * ``make signoff`` was not run in one go from a clean checkout at the release commit. Its seven steps ran one by one on the working checkout's build folder, whose layouts equal the committed manifests.
 * The CI run of b0e7bf6 has no step times. The clean clone that was timed is 03fb8a1, which adds only documents.
 * The mutant check was not tried in a sign-off run of its own in CI.
+* In the clean clone the sign-off command's ``lock`` check was not applicable in both function runs ("nothing was compared"), because the locked copy that it compares with is not beside a clone. It passed in the three release runs on the working checkout (A 3 of 3, B 2 of 2, fast grade 3 of 3 items).
