@@ -25,27 +25,11 @@ set stack_gap [expr {2 * $m4_pitch}]
 set ram_pitch [expr {$ram_height + $stack_gap}]
 set bank_height [expr {4 * $ram_height + 3 * $stack_gap}]
 
-# Banks 0 and 1 hang from the top edge. Bank 1 stops 15.36 um short of the
-# request pins, which leaves room for the request register and DEC.
+# Banks 0 and 1 hang from the top edge. Banks 2 and 3 stand on the bottom
+# edge, bank 3 flush with the right edge and bank 2 14.952 um from it on the
+# site grid.
 set bank0_x 15.12
-set bank1_x 79.488
-set request_strip 15.36
-set notch_x [expr {$bank1_x + $bank_width + $request_strip}]
-
-# Banks 2 and 3 stand on the bottom edge, bank 3 flush with the right edge and
-# bank 2 14.952 um from it on the site grid. The output registers fill the
-# strip between them and the translation pins, at least 19.152 um high, and the
-# notch's lower edge lies on a row boundary.
-set output_strip 19.152
 set row_height [expr {[[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite] getHeight] / double($dbu)}]
-set notch_y [expr {$row_height * ceil(($bank_height + $output_strip) / $row_height - 1e-6)}]
-
-# OUTLINE
-# The L holds the synthesized cells and the macros at the starting utilization.
-# With the notch corner fixed by the banks and the box at 1.39:1, the L area
-# W*H - (W - notch_x)*(H - notch_y) is linear in H.
-set utilization 0.62
-set aspect 1.39
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,19 +41,60 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# FLOORPLAN_CELL_AREA freezes the outline at a given cell area, as at RTL freeze.
-set outline_area $cell_area
-if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
-    set outline_area $::env(FLOORPLAN_CELL_AREA)
-}
-set l_area [expr {($outline_area + $macro_area) / $utilization}]
-set height [expr {($l_area + $notch_x * $notch_y) / ($aspect * $notch_y + $notch_x)}]
 
-# The height is a multiple of 2.16 um, the least common multiple of the row and
-# the M4 pitch, so that macros hung from the top edge keep their pins on M4 tracks.
-# The width is a multiple of 0.432 um, the sites' and the M5 pitch's.
-set height [expr {2.16 * ceil($height / 2.16 - 1e-6)}]
-set width [expr {0.432 * ceil($aspect * $height / 0.432 - 1e-6)}]
+# OUTLINE
+if {[info exists ::outline]} {
+    # A derivative's slot fixes the box and the notch. Banks 0 and 1 abut, and
+    # the request register and DEC take the strip left up to the request pins.
+    # The output registers get the rows between banks 2 and 3 and the
+    # translation pins.
+    lassign $::outline width height
+    lassign $::notch_size notch_width notch_height
+    set notch_x [expr {$width - $notch_width}]
+    set notch_y [expr {$height - $notch_height}]
+    set bank1_x [expr {$bank0_x + $bank_width}]
+    set request_strip [expr {$notch_x - $bank1_x - $bank_width}]
+    set output_strip [expr {$notch_y - $bank_height}]
+    set outline_area $cell_area
+    foreach {value grid what} [list $height 2.16 height $width 0.432 width $notch_y $row_height "notch corner y" $notch_x 0.048 "notch corner x"] {
+        set steps [expr {$value / $grid}]
+        if {abs($steps - round($steps)) > 1e-6} {
+            error "floorplan: the outline's $what of $value um is off its $grid um grid"
+        }
+    }
+    if {$request_strip < 14.0} {
+        error "floorplan: [format %.3f $request_strip] um between bank 1 and the request pins is under the 14 um that taps need"
+    }
+} else {
+    # Bank 1 stops 15.36 um short of the request pins, which leaves room for
+    # the request register and DEC. The output registers fill the strip between
+    # banks 2 and 3 and the translation pins, at least 19.152 um high, and the
+    # notch's lower edge lies on a row boundary.
+    set bank1_x 79.488
+    set request_strip 15.36
+    set notch_x [expr {$bank1_x + $bank_width + $request_strip}]
+    set output_strip 19.152
+    set notch_y [expr {$row_height * ceil(($bank_height + $output_strip) / $row_height - 1e-6)}]
+
+    # The L holds the synthesized cells and the macros at the starting
+    # utilization. With the notch corner fixed by the banks and the box at
+    # 1.39:1, the L area W*H - (W - notch_x)*(H - notch_y) is linear in H.
+    set utilization 0.62
+    set aspect 1.39
+    # FLOORPLAN_CELL_AREA freezes the outline at a given cell area, as at RTL freeze.
+    set outline_area $cell_area
+    if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
+        set outline_area $::env(FLOORPLAN_CELL_AREA)
+    }
+    set l_area [expr {($outline_area + $macro_area) / $utilization}]
+    set height [expr {($l_area + $notch_x * $notch_y) / ($aspect * $notch_y + $notch_x)}]
+
+    # The height is a multiple of 2.16 um, the least common multiple of the row
+    # and the M4 pitch, so that macros hung from the top edge keep their pins on
+    # M4 tracks. The width is a multiple of 0.432 um, the sites' and the M5 pitch's.
+    set height [expr {2.16 * ceil($height / 2.16 - 1e-6)}]
+    set width [expr {0.432 * ceil($aspect * $height / 0.432 - 1e-6)}]
+}
 set bank3_x [expr {$width - $bank_width}]
 set bank2_x [expr {$bank3_x - 14.952 - $bank_width}]
 set banks_top [expr {$height - $bank_height}]
@@ -77,6 +102,7 @@ set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}
 set notch_share [expr {($width - $notch_x) * ($height - $notch_y) / ($width * $height)}]
 puts [format "floorplan: outline for %.0f um2 of cells; cells %.0f um2, macros %.0f um2, box %.3f x %.3f um, L %.0f um2, notch %.1f%%, utilization %.1f%%" \
     $outline_area $cell_area $macro_area $width $height $l_area [expr {100 * $notch_share}] [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+puts [format "floorplan: request strip %.3f um, output strip %.3f um" $request_strip $output_strip]
 
 # The bottom banks must stay in the bottom-right arm and the top banks clear of
 # the cache. Otherwise the design is too small for this arrangement, and bank 1
@@ -225,17 +251,18 @@ proc ports_of {patterns} {
 place_pin_group [ports_of {req_valid req_ready req_*}] request [expr {$notch_y + 1.008}] 0.48
 place_pin_group [ports_of {xlat_valid xlat_ready xlat_*}] translation [expr {$notch_x + 1.008}] 0.432
 
-# The walk port takes x 85 to 146 of the bottom edge, below the walker.
-place_pin_group [ports_of l2_*] bottom 86.4 0.48
+# The walk port lies on the bottom edge between the cache and bank 2, below
+# the walker.
+place_pin_group [ports_of l2_*] bottom $::walk_pin_start $::walk_pin_pitch
 
 # Left edge, above the cache: APB lowest, then scan and reset, the clock at the
 # middle of the edge, the credit just below the top banks, context and
 # invalidation beside bank 0.
 set left_start [expr {$cache_height + 0.72}]
-place_pin_group [ports_of {pclk presetn apb_*}] left $left_start 0.384
-place_pin_group [ports_of {scan_en scan_in* scan_out* rst_n}] left [expr {$left_start + 35.52}] 0.288
+place_pin_group [ports_of {pclk presetn apb_*}] left $left_start $::apb_pin_pitch
+place_pin_group [ports_of {scan_en scan_in* scan_out* rst_n}] left [expr {$left_start + $::scan_pin_offset}] 0.288
 place_pin_group clk left [expr {$height / 2}] 0
-place_pin_group [ports_of disp_*] left [expr {$banks_top - 4.32}] 0.768
+place_pin_group [ports_of disp_*] left [expr {$banks_top - $::credit_pin_depth}] 0.768
 place_pin_group [ports_of {ctx_* inv_*}] left [expr {$banks_top + 1.44}] 0.384
 
 # TAPS

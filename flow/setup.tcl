@@ -67,6 +67,12 @@ set ::sram_strap_width 0.12
 set ::core_m6_width 0.288
 set ::core_m6_spacing 0.096
 set ::sram_strap_pitch 2.7
+set ::strap_offset_x 2.7
+set ::walk_pin_start 86.4
+set ::walk_pin_pitch 0.48
+set ::apb_pin_pitch 0.384
+set ::scan_pin_offset 35.52
+set ::credit_pin_depth 4.32
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
     source $::env(LEVEL_SETTINGS)
 }
