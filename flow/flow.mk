@@ -274,15 +274,25 @@ flow-ci-check:
 		grep -q ' passed, .* failed$$' $(CHECK_LOG) || { echo "FAIL check_route did not finish"; status=1; }; \
 		exit $$status
 
+# The box is held to the die area goal of the limits that the level's sign-off
+# configuration includes. The -def targets check the placed DEF as it stands,
+# without remaking the layout.
+CHECK_FLOORPLAN = CHECK_LIMITS=$$(sed -n 's/^include = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG)) $(LAYOUT) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-def check-floorplan-fault-def
 check-floorplan: $(FLOW_BUILD)/place.odb
-	CHECK_DEF=$(FLOW_BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl
+check-floorplan check-floorplan-def:
+	CHECK_DEF=$(FLOW_BUILD)/place.def $(CHECK_FLOORPLAN)
 
 # The check must fail on a bad layout: a tag macro left unflipped, a request
 # pin moved to the left edge, a stacked macro moved up one M4 pitch (leaving
-# 0.048 um to the next), and a stack gap without its placement blockage. Each
-# copy must fail its own item.
+# 0.048 um to the next), a stack gap without its placement blockage, a request
+# pin moved one track along its edge, the die and the notch 0.432 um wider,
+# and the second cache macro moved 4.32 um towards the first, which leaves
+# 11.68 um across the rows. Each copy must fail its own item.
 FAULTS = $(FLOW_BUILD)/faults
 check-floorplan-fault: $(FLOW_BUILD)/place.odb
+check-floorplan-fault check-floorplan-fault-def:
 	@mkdir -p $(FAULTS)
 	sed '0,/u_tag.u_ram fakeram7_128x64 + FIXED \(.*\) FN ;/s//u_tag.u_ram fakeram7_128x64 + FIXED \1 N ;/' \
 		$(FLOW_BUILD)/place.def > $(FAULTS)/unflipped.def
@@ -292,13 +302,21 @@ check-floorplan-fault: $(FLOW_BUILD)/place.odb
 		$(FLOW_BUILD)/place.def > $(FAULTS)/narrow_gap.def
 	awk '/^BLOCKAGES [0-9]+ ;/ { $$2 -= 1 } !removed && $$2 == "PLACEMENT" && $$10 - $$6 == 96 { removed = 1; next } 1' \
 		$(FLOW_BUILD)/place.def > $(FAULTS)/open_gap.def
-	@for fault in unflipped:macros moved_pin:pins narrow_gap:macros open_gap:macros; do \
-		name=$${fault%%:*}; item=$${fault##*:}; \
-		if CHECK_DEF=$(FAULTS)/$$name.def $(LAYOUT) scripts/check_floorplan.tcl \
+	awk '/^    - req_valid \+ NET/ { pin = 1 } pin && !moved && $$2 == "FIXED" { $$5 += 48; moved = 1 } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/moved_track.def
+	awk '$$1 == "DIEAREA" { width = $$7; $$7 += 432 } /^BLOCKAGES / { inside = 1 } /^END BLOCKAGES/ { inside = 0 } \
+		inside { for (i = 1; i <= NF; i++) if ($$i == width) $$i += 432 } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/wider_die.def
+	awk '$$3 == "fakeram7_64x256" && $$5 == "FIXED" && $$7 > 0 { $$7 -= 4320 } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/near_cache.def
+	@for fault in unflipped:macros moved_pin:pins narrow_gap:macros open_gap:macros \
+		moved_track:pin_offsets wider_die:outline_size near_cache:macros; do \
+		name=$${fault%%:*}; item=$${fault##*:}; item=$${item//_/ }; \
+		if CHECK_DEF=$(FAULTS)/$$name.def $(CHECK_FLOORPLAN) \
 			> $(FAULTS)/$$name.log 2>&1; then echo "check-floorplan passed the $$name fault"; exit 1; fi; \
 		grep "^FAIL $$item" $(FAULTS)/$$name.log || { echo "check-floorplan failed $$name, but not on $$item"; exit 1; }; \
 	done
-	@echo "check-floorplan fails on all four faults"
+	@echo "check-floorplan fails on all seven faults"
 
 # The check of the routed design must fail on a bad input: a constraint that
 # names no port, a period cut to 600 ps, and a net without wires. Each must

@@ -44,6 +44,7 @@ proc um {value} {
 
 # TARGETS
 set edge_gap 14.0
+set tap_halo 1.0
 set macro_y_grid 0.048
 set stack_gap 0.096
 set chains 16
@@ -53,6 +54,19 @@ set spare_share 3.0
 set spare_reach 25.0
 set start_utilization 0.62
 set max_utilization 72.0
+set aspect_range {1.3 1.5}
+set notch_target {120.096 84.24}
+set released_lef views/a/pigfish_vtu.lef
+
+# LEVEL SETTINGS
+# A level that fixes its outline gives it as ::outline.
+set settings_file [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : ""}]
+if {$settings_file ne "" && [catch {source $settings_file} message]} {
+    verdict "read $settings_file" [list $message]
+    finish
+}
+set fixed_outline [expr {[info exists ::outline] ? $::outline : ""}]
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : ""}]
 
 # OUTLINE
 # The notch is the placement blockage at the top-right corner of the die.
@@ -108,32 +122,133 @@ if {$notch eq ""} {
 }
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
-# UTILIZATION
-# The flow's starting utilization, and the placed one, both on the L.
-set misses {}
-set floorplan_script [read [set channel [open flow/floorplan.tcl]]][close $channel]
-if {![regexp {\nset utilization ([0-9.]+)} $floorplan_script -> setting] || abs($setting - $start_utilization) > 1e-6} {
-    lappend misses "flow/floorplan.tcl does not start at a utilization of $start_utilization"
+# OUTLINE SIZE
+proc goal_max {file figure} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set table ""
+    set goals {}
+    foreach line $lines {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {[string index $line 0] eq "\["} {
+            set table $line
+            if {$table eq {[[goal]]}} {
+                lappend goals {}
+            }
+        } elseif {$table eq {[[goal]]} && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            lset goals end [dict replace [lindex $goals end] $key [string trim $value {" }]]
+        }
+    }
+    foreach goal $goals {
+        if {[dict exists $goal figure] && [dict get $goal figure] eq $figure && [dict exists $goal max] && \
+                [string is double -strict [dict get $goal max]]} {
+            return [dict get $goal max]
+        }
+    }
+    error "no \[\[goal\]\] for $figure with a max"
 }
+
+set misses {}
+set box_area [expr {$width * $height}]
+set area_goal ""
+if {$limits_file eq ""} {
+    lappend misses "no limits file given in CHECK_LIMITS"
+} elseif {[catch {goal_max $limits_file die_area_um2} area_goal]} {
+    lappend misses "$limits_file: $area_goal"
+    set area_goal ""
+} elseif {$box_area > $area_goal} {
+    lappend misses [format "box of %.1f um2 is over the goal of %s um2" $box_area $area_goal]
+}
+set aspect [expr {$width / $height}]
+lassign $aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+    lappend misses [format "aspect ratio %.3f is outside %s to %s" $aspect $low $high]
+}
+set notch_width [expr {$width - $notch_x}]
+set notch_height [expr {$height - $notch_y}]
+lassign $notch_target wanted_width wanted_height
+if {abs($notch_width - $wanted_width) > 1e-6 || abs($notch_height - $wanted_height) > 1e-6} {
+    lappend misses [format "notch is %.3f x %.3f um, not %s x %s" $notch_width $notch_height $wanted_width $wanted_height]
+}
+if {$fixed_outline ne ""} {
+    lassign $fixed_outline wanted_width wanted_height
+    if {[$die xMin] != 0 || [$die yMin] != 0 || abs($width - $wanted_width) > 1e-6 || abs($height - $wanted_height) > 1e-6} {
+        lappend misses [format "die (%.3f %.3f) to (%.3f %.3f) is not the outline of %s x %s um in %s" \
+            [um [$die xMin]] [um [$die yMin]] $width $height $wanted_width $wanted_height $settings_file]
+    }
+}
+verdict "outline size: box area, aspect and notch" $misses \
+    [format "(%.1f um2 against %s, %.3f:1, notch %.3f x %.3f um)" $box_area $area_goal $aspect $notch_width $notch_height]
+
+# UTILIZATION
+# The starting utilization and the placed one, both on the L. A level that
+# fixes its outline has no starting utilization of its own, so its cells
+# without taps and spares stand for the start and are held to the cap.
+set misses {}
 set area 0.0
+set start_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {$area + $size}]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![string match spare_* [$inst getName]]} {
+        set start_area [expr {$start_area + $size}]
+    }
 }
 set utilization [expr {100 * $area / $l_area}]
+if {$fixed_outline eq ""} {
+    set start [expr {100 * $start_utilization}]
+    set floorplan_script [read [set channel [open flow/floorplan.tcl]]][close $channel]
+    if {![regexp {\n\s*set utilization ([0-9.]+)} $floorplan_script -> setting] || abs($setting - $start_utilization) > 1e-6} {
+        lappend misses "flow/floorplan.tcl does not start at a utilization of $start_utilization"
+    }
+} else {
+    set start [expr {100 * $start_area / $l_area}]
+    if {$start > $max_utilization} {
+        lappend misses [format "starting utilization %.1f%% of the L, without taps and spares, is over %.0f%%" $start $max_utilization]
+    }
+}
 if {$utilization > $max_utilization} {
     lappend misses [format "placed utilization %.1f%% of the L is over %.0f%%" $utilization $max_utilization]
 }
-verdict "utilization on the L" $misses [format "(%.1f%% of %.0f um2 placed, starting at %.0f%%)" $utilization $l_area [expr {100 * $start_utilization}]]
+verdict "utilization on the L" $misses [format "(%.1f%% of %.0f um2 placed, starting at %.1f%%)" $utilization $l_area $start]
 
 # MACROS
 # Inside the L, N or FN only (tags FN and data N, so that pins face the bank's
-# channel), origins on the M4 pitch in y, and 0 or at least 14 um from the die
-# edges, the notch and each other. Macros stacked in one column may instead
-# stand exactly the stack gap apart, over a hard placement blockage with no
-# row in the gap.
+# channel), and origins on the M4 pitch in y.
+# Row pieces narrower than 14 um get no taps, so a gap across the rows, between
+# two objects that cut a common row, is 0 or at least 14 um. Rows are cut 1 um
+# beyond each macro, the taps' halo. A gap along y needs only a whole row
+# between the halos, because its rows run on past the macros. Otherwise it must
+# be closed: abutted, or the stack gap of a column under a hard placement
+# blockage with no row in it.
 proc gap {low_a high_a low_b high_b} {
     expr {max($low_b - $high_a, $low_a - $high_b, 0)}
+}
+
+set rows [$block getRows]
+set row_height [um [[[lindex $rows 0] getSite] getHeight]]
+set row_base [um [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]]
+
+# First and last row that meet the open range from low to high.
+proc row_span {low high} {
+    global row_base row_height
+    list [expr {int(floor(($low - $row_base) / $row_height + 1e-6))}] \
+        [expr {int(ceil(($high - $row_base) / $row_height - 1e-6)) - 1}]
+}
+
+proc cut_rows {low high} {
+    row_span [expr {$low - $::tap_halo}] [expr {$high + $::tap_halo}]
+}
+
+proc share_row {span_a span_b} {
+    expr {max([lindex $span_a 0], [lindex $span_b 0]) <= min([lindex $span_a 1], [lindex $span_b 1])}
+}
+
+proc whole_rows {low high} {
+    global row_base row_height
+    expr {max(0, int(floor(($high - $row_base) / $row_height + 1e-6)) - int(ceil(($low - $row_base) / $row_height - 1e-6)))}
 }
 
 set macros {}
@@ -144,6 +259,9 @@ foreach inst [$block getInsts] {
 }
 set misses {}
 set boxes {}
+set cache_boxes {}
+set below_notch [row_span $row_base $notch_y]
+set beside_notch [row_span $notch_y $height]
 foreach inst $macros {
     set name [string map {\\ ""} [$inst getName]]
     set orient [$inst getOrient]
@@ -153,6 +271,9 @@ foreach inst $macros {
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
     lappend boxes [list $name $x0 $y0 $x1 $y1]
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        lappend cache_boxes [list $name $x0 $y0 $x1 $y1]
+    }
     if {$orient ni {R0 MY}} {
         lappend misses "$name is $orient, not N or FN"
     } elseif {[string match *u_tag.u_ram $name] && $orient ne "MY"} {
@@ -170,19 +291,31 @@ foreach inst $macros {
     if {$x1 > $notch_x && $y1 > $notch_y} {
         lappend misses "$name reaches into the notch"
     }
-    set edges [list [list left $x0] [list bottom $y0] [list right [expr {$width - $x1}]]]
-    if {$x1 <= $notch_x} {
-        lappend edges [list top [expr {$height - $y1}]]
-        if {$y1 > $notch_y} {
-            lappend edges [list "notch side" [expr {$notch_x - $x1}]]
-        }
-    } else {
-        lappend edges [list "notch bottom" [expr {$notch_y - $y1}]]
+
+    set cuts [cut_rows $y0 $y1]
+    set across [list [list left $x0]]
+    if {[share_row $cuts $below_notch]} {
+        lappend across [list right [expr {$width - $x1}]]
     }
-    foreach edge $edges {
+    if {$x1 <= $notch_x + 1e-6 && [share_row $cuts $beside_notch]} {
+        lappend across [list "notch side" [expr {$notch_x - $x1}]]
+    }
+    foreach edge $across {
         lassign $edge side distance
         if {$distance > 1e-6 && $distance < $edge_gap - 1e-6} {
             lappend misses [format "%s is %.3f um from the %s edge" $name $distance $side]
+        }
+    }
+    set along [list [list bottom $y0 $row_base [expr {$y0 - $tap_halo}]]]
+    if {$x1 <= $notch_x + 1e-6} {
+        lappend along [list top [expr {$height - $y1}] [expr {$y1 + $tap_halo}] $height]
+    } else {
+        lappend along [list "notch bottom" [expr {$notch_y - $y1}] [expr {$y1 + $tap_halo}] $notch_y]
+    }
+    foreach edge $along {
+        lassign $edge side distance low high
+        if {$distance > 1e-6 && [whole_rows $low $high] < 1} {
+            lappend misses [format "%s is %.3f um from the %s edge, with no whole row beyond its halo" $name $distance $side]
         }
     }
 }
@@ -216,33 +349,78 @@ proc stack_gap_misses {x0 y0 x1 y1} {
     return $misses
 }
 
+# Two abutted columns whose stack gaps line up form one blocked gap, so a
+# diagonal pair at the stack gap passes when the gap of each column is blocked.
 set stacked 0
+set diagonal 0
 for {set i 0} {$i < [llength $boxes]} {incr i} {
     lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
         lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
-        set distance [expr {max([gap $ax0 $ax1 $bx0 $bx1], [gap $ay0 $ay1 $by0 $by1])}]
-        if {$distance <= 1e-6 || $distance >= $edge_gap - 1e-6} continue
-        set column [expr {abs($ax0 - $bx0) < 1e-6 && abs($ax1 - $bx1) < 1e-6}]
-        if {$column && abs($distance - $stack_gap) < 1e-6} {
-            set problems [stack_gap_misses $ax0 [expr {min($ay1, $by1)}] $ax1 [expr {max($ay0, $by0)}]]
-            if {[llength $problems]} {
-                lappend misses [format "stack gap between %s and %s has %s" $name_a $name_b [join $problems " and "]]
-            } else {
-                incr stacked
+        set across_gap [gap $ax0 $ax1 $bx0 $bx1]
+        set along_gap [gap $ay0 $ay1 $by0 $by1]
+        if {$across_gap > 1e-6} {
+            if {$across_gap < $edge_gap - 1e-6 && [share_row [cut_rows $ay0 $ay1] [cut_rows $by0 $by1]]} {
+                lappend misses [format "%s and %s are %.3f um apart across the rows" $name_a $name_b $across_gap]
             }
-        } else {
-            lappend misses [format "%s and %s are %.3f um apart" $name_a $name_b $distance]
+            continue
+        }
+        if {$along_gap <= 1e-6} {
+            if {min($ax1, $bx1) - max($ax0, $bx0) > 1e-6 && min($ay1, $by1) - max($ay0, $by0) > 1e-6} {
+                lappend misses "$name_a and $name_b overlap"
+            }
+            continue
+        }
+        set low [expr {min($ay1, $by1)}]
+        set high [expr {max($ay0, $by0)}]
+        if {abs($along_gap - $stack_gap) < 1e-6} {
+            set problems {}
+            foreach column [lsort -unique [list [list $ax0 $ax1] [list $bx0 $bx1]]] {
+                lassign $column x0 x1
+                lappend problems {*}[stack_gap_misses $x0 $low $x1 $high]
+            }
+            if {[llength $problems]} {
+                lappend misses [format "stack gap between %s and %s has %s" $name_a $name_b [join [lsort -unique $problems] " and "]]
+            } elseif {min($ax1, $bx1) - max($ax0, $bx0) > 1e-6} {
+                incr stacked
+            } else {
+                incr diagonal
+            }
+        } elseif {[whole_rows [expr {$low + $tap_halo}] [expr {$high - $tap_halo}]] < 1} {
+            lappend misses [format "%s and %s are %.3f um apart along y, with no whole row between their halos" $name_a $name_b $along_gap]
         }
     }
 }
-verdict "macros: orientation, grid and keep-outs" $misses "([llength $macros] macros, $stacked stack gaps)"
+verdict "macros: orientation, grid and keep-outs" $misses \
+    "([llength $macros] macros, $stacked stack gaps, $diagonal diagonal pairs across them)"
 
 # PINS
 # Each interface on its edge of the plan, on a track of a layer up to the top
-# routing layer.
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+# routing layer. The walk port lies on the bottom edge between the cache and
+# the nearest bank to its right, and the other left-edge pins above the cache.
 set misses {}
+set cache_right 0.0
+set cache_bottom $height
+set cache_top $height
+if {[llength $cache_boxes]} {
+    set cache_bottom [tcl::mathfunc::min {*}[lmap box $cache_boxes {lindex $box 2}]]
+    set cache_right [tcl::mathfunc::max {*}[lmap box $cache_boxes {lindex $box 3}]]
+    set cache_top [tcl::mathfunc::max {*}[lmap box $cache_boxes {lindex $box 4}]]
+} else {
+    lappend misses "no fakeram7_64x256 cache macro to place the walk port and the left-edge pins by"
+}
+set walk_right ""
+foreach box $boxes {
+    lassign $box name x0 y0 x1 y1
+    if {$x0 >= $cache_right - 1e-6 && $y0 < $cache_top && $y1 > $cache_bottom && ($walk_right eq "" || $x0 < $walk_right)} {
+        set walk_right $x0
+    }
+}
+if {$walk_right eq ""} {
+    lappend misses "no bank macro to the right of the cache"
+    set walk_right $cache_right
+}
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -273,11 +451,11 @@ foreach bterm [$block getBTerms] {
         set ok [expr {abs($y1 - $notch_y) < 1e-3 && $x0 >= $notch_x && $x1 <= $width}]
         set edge "the notch's horizontal inner edge"
     } elseif {[string match l2_* $name]} {
-        set ok [expr {$y0 == 0 && $x0 >= 85.0 && $x1 <= 146.0}]
-        set edge "the bottom edge at x 85 to 146"
+        set ok [expr {$y0 == 0 && $x0 >= $cache_right - 1e-6 && $x1 <= $walk_right + 1e-6}]
+        set edge [format "the bottom edge at x %.3f to %.3f" $cache_right $walk_right]
     } else {
-        set ok [expr {$x0 == 0 && $y0 >= 47.0 && $y1 <= $height}]
-        set edge "the left edge above y 47"
+        set ok [expr {$x0 == 0 && $y0 >= $cache_top - 1e-6 && $y1 <= $height}]
+        set edge [format "the left edge above y %.3f" $cache_top]
         if {$name eq "clk" && abs(($y0 + $y1) / 2 - $height / 2) > 5.0} {
             set ok 0
             set edge "the middle of the left edge"
@@ -288,6 +466,94 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict "pins: edges and layers" $misses "([llength [$block getBTerms]] ports)"
+
+# PIN OFFSETS
+# The request and translation pins keep the released offsets from the notch's
+# inner corner, so that the core's wiring to them is the same for every level.
+# The released corner follows from the abstract's size and the notch.
+set misses {}
+set released {}
+set lef_size {}
+if {[catch {open $released_lef} channel]} {
+    lappend misses "cannot read $released_lef"
+} else {
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            SIZE {
+                set lef_size [list [lindex $words 1] [lindex $words 3]]
+            }
+            PIN {
+                set pin [lindex $words 1]
+                set layer ""
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                if {[regexp {^(req|xlat)_} $pin] && ![dict exists $released $pin]} {
+                    dict set released $pin [list $layer {*}[lrange $words 1 4]]
+                }
+            }
+            END {
+                if {[lindex $words 1] eq $pin} {
+                    set pin ""
+                }
+            }
+        }
+    }
+    close $channel
+    if {[llength $lef_size] != 2 || ![string is double -strict [lindex $lef_size 0]] || \
+            ![string is double -strict [lindex $lef_size 1]]} {
+        lappend misses "no SIZE in $released_lef"
+    }
+    if {![dict size $released]} {
+        lappend misses "no request or translation pins in $released_lef"
+    }
+}
+set placed {}
+if {![llength $misses]} {
+    lassign $notch_target wanted_width wanted_height
+    set corner_x [expr {[lindex $lef_size 0] - $wanted_width}]
+    set corner_y [expr {[lindex $lef_size 1] - $wanted_height}]
+    foreach bterm [$block getBTerms] {
+        set name [string map {\\ ""} [$bterm getName]]
+        if {![regexp {^(req|xlat)_} $name]} continue
+        if {![dict exists $released $name]} {
+            lappend misses "$name is not in $released_lef"
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {![llength $pins]} {
+            lappend misses "$name has no pin"
+            continue
+        }
+        dict set placed $name 1
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        lassign [dict get $released $name] wanted_layer lx0 ly0 lx1 ly1
+        set shifts [list \
+            [expr {([um [$box xMin]] - $notch_x) - ($lx0 - $corner_x)}] \
+            [expr {([um [$box yMin]] - $notch_y) - ($ly0 - $corner_y)}] \
+            [expr {([um [$box xMax]] - $notch_x) - ($lx1 - $corner_x)}] \
+            [expr {([um [$box yMax]] - $notch_y) - ($ly1 - $corner_y)}]]
+        if {$layer ne $wanted_layer} {
+            lappend misses "$name is on $layer, released on $wanted_layer"
+        }
+        if {[tcl::mathfunc::max {*}[lmap shift $shifts {expr {abs($shift)}}]] > 0.001 + 1e-9} {
+            lappend misses [format "%s lies (%.3f, %.3f) um off its released offset from the notch corner" \
+                $name [lindex $shifts 0] [lindex $shifts 1]]
+        }
+    }
+    foreach name [dict keys $released] {
+        if {![dict exists $placed $name]} {
+            lappend misses "$name of $released_lef is missing"
+        }
+    }
+}
+verdict "pin offsets from the notch corner" $misses \
+    [format "(%d request and translation pins, corner at %.3f, %.3f um)" [dict size $placed] $notch_x $notch_y]
 
 # ROUTING LAYERS
 # The flow's layer settings and any routed signal wire stay at or below M7.
