@@ -246,3 +246,28 @@ The fast grade's plan and limits were checked before its layout started, against
      - high
      - The fast grade has its own RTL copy (``build/fast/rtl``), design file and build folder. B's are never touched.
      - A's and B's view manifests rebuilt byte for byte after the fast grade's flow changes (runs record 020), and the release runs of A and B at release 1.1, whose equivalence, record and rebuilt checks passed (runs record 021)
+
+Compact derivative
+------------------
+
+The compact derivative's plan and limits were checked before its layout started, against the area goal, the floorplan check's rules, the released abstract and the grid, and the cases below were found. The reading found the following sound: the notch and grid arithmetic, the pin offsets on their tracks, the left edge's 308 pins in order with ``clk`` near the middle, the walk pins at 0.432 um, cell density and utilization against the floorplan check's cap, the GEN, credit and bank distances, the fill and sweep write, the port budgets, the drop estimate with the fast grade's grid, spares, scan and clock entry, and the modes and bounds of the limits. The request strip's single core M5 pair was left to be read in the solver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or answer
+     - covering test or run
+   * - C1
+     - The first sketch's box of 252.288 by 179.28 um is 45,230.19 um2, over the draft goal of 45,230 um2, and that goal was not 10% below the released 50,254.1 um2, of which 90% is 45,228.7 um2. At the new width the last M7 and M9 straps of the released offsets overrun the right edge and are dropped, so the right side of bank 3's data column would be fed from one side only.
+     - medium
+     - The goal is at most 45,228 um2, and the width 251.856 um (45,152.7 um2). The upright straps start at x 4.728 um, set for the new width.
+     - the ``die_area_um2`` goal of the compact limits and the floorplan check's outline size item (45,152.7 um2 against 45,228), the ir check and the solver's worst node in run 023, open
+   * - C2
+     - The released rule puts macros 0 or at least 14 um from each other and from the edges. The sketch leaves 8.352 um between banks 2 and 3 and the notch's lower edge, and the abutted banks 0 and 1 leave 0.096 um diagonally between their aligned stack gaps, so the floorplan check's macro item gave 10 misses on the first compact database. Neither gap can follow the rule within the area goal.
+     - medium
+     - The rule is restated with its reason (*Pigfish-VTU plan*, Compact derivative), and the floorplan check changed with it and keeps its released verdicts. The output strip counts as 25 rows.
+     - the floorplan check on the compact and released layouts (10 of 10 items passed on each), and its fault run, in which each of seven faults fails its own item on A's and the compact layout

@@ -380,3 +380,179 @@ At the workload, sign-off puts the fast grade at 214.6 mW at TT, 187.5 mW of it 
      - 1.92%
 
 The fast grade's limit is 1.65% per rail, so a chip grid planned for the released part's 1.35% on VDD takes either part. The block's figures hold each M9 strap at the supply over its whole length, as in the released part.
+
+Compact derivative
+------------------
+
+The compact derivative (``pigfish_vtu_compact``) runs the B stepping's function at 1.11 GHz (``clk`` 900 ps) in a smaller L, for the core whose slot is smaller. It is a layout of its own and not a respin. It was synthesized, placed, clocked and routed anew from B's RTL, with A's mode constraints and port budgets and the released notch, layers, scan chains and spare rules. The load-store queue meets the same request and translation pins at the notch, but the outline, the walk and left-edge pins and the supply straps move, so the top places the compact derivative with a floorplan of its own. ``make views STEPPING=compact`` writes its views from ``build/flow_compact`` into ``build/views/compact``, and ``views/compact`` holds the committed small views and the manifest.
+
+The target checks the LEF against the compact layout's DEF and the fast timing model against the slow one, as for A. The compact LEF is not compared with the released one, whose outline differs. Instead, the floorplan check holds the request and translation pins to the released abstract's offsets from the notch corner, and the compact sign-off compares the LEF, the Liberty and SDC files and the manifest of ``views/compact`` with a rebuild.
+
+What differs from the B stepping:
+
+* Outline. The box is 251.856 by 179.28 um (45,152.7 um2). The LEF has that size and 765 pins, 763 of them signal pins, and equals the DEF. The notch is the released 120.096 by 84.24 um, with its inner corner at (131.76, 95.04) instead of (144.288, 105.84), and the L is 35,035.9 um2.
+* Pins. Every port keeps its edge, order, layer and 0.288 um length, on a routing track. The request and translation pins keep their offsets from the notch's inner corner, so they move with the corner, by 12.528 um in x and 10.8 um in y. The walk port and the left-edge groups are spaced anew (table below).
+* Grid. Below M8 the grid is built as the fast grade's, with macro straps every 1.35 um and core M6 straps of 0.544 um. The upright straps (M5, M7 and M9) start at x 4.728 um, the compact's own offset, so its M9 straps do not line up with the released part's and the supply pins cannot be compared with the released abstract. The chip connects on the M8 and M9 straps of the compact's own abstract (table below).
+* Netlist. The cells, their sizes and thresholds, the clock tree and the spare cells are those of the compact layout. Register instances keep their RTL names, but every other instance and net name, even where it repeats one of B's (``clkbuf_leaf_1_clk``), stands for another cell or net, so an ECO on one part does not apply to the other.
+* Function. ``CTRL`` bit 7 and the fill suppression are those of the B stepping, in ordinary cells. Software tells the compact derivative from A as it tells B from A.
+
+.. list-table:: Pins, compact derivative against the B stepping
+   :header-rows: 1
+   :widths: 28 24 8 20 20
+
+   * - ports
+     - edge
+     - layer
+     - B (um)
+     - compact (um)
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - left
+     - M4
+     - y 47.5 to 81.7, pitch 0.384
+     - y 47.5 to 73.2, pitch 0.288
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``
+     - left
+     - M4
+     - y 83.1 to 92.6
+     - y 76.8 to 86.3
+   * - ``clk``
+     - left
+     - M4
+     - y 95.1
+     - y 89.6
+   * - ``disp_credit_*``
+     - left
+     - M4
+     - y 99.1 to 101.4
+     - y 90.7 to 93.0
+   * - ``ctx_*``, ``inv_*``
+     - left
+     - M4
+     - y 104.8 to 173.2
+     - y 94.0 to 162.4
+   * - ``req_*``
+     - notch, upright edge
+     - M4
+     - x 144.288, y 106.9 to 154.9
+     - x 131.76, y 96.1 to 144.1
+   * - ``xlat_*``
+     - notch, lower edge
+     - M5
+     - y 105.84, x 145.3 to 246.0
+     - y 95.04, x 132.8 to 233.4
+   * - ``l2_*``
+     - bottom
+     - M5
+     - x 86.4 to 143.5, pitch 0.48
+     - x 84.5 to 135.9, pitch 0.432
+
+The places are pin centres from the DEF of each layout. The first request pin lies 1.02 um above the inner corner and the first translation pin 1.02 um right of it on both parts.
+
+.. list-table:: Supply straps of the compact derivative
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - layer
+     - net
+     - centres (um)
+     - extent
+   * - M9
+     - VSS
+     - x = 4.728 + 10.8 k, 23 straps
+     - the 12 in the left part run the full height. The 11 from x 134.3 on end at y 94.04
+   * - M9
+     - VDD
+     - x = 7.928 + 10.8 k, 23 straps
+     - the 12 in the left part run the full height. The 11 from x 137.5 on end at y 94.04
+   * - M8
+     - VSS
+     - y = 2.7 + 10.8 k, 17 straps
+     - the 9 below the notch run the full width. The 8 above end at x 130.76
+   * - M8
+     - VDD
+     - y = 5.9 + 10.8 k, 16 straps
+     - the 9 below the notch run the full width. The 7 above end at x 130.76
+
+The straps are 1.6 um wide, as on the released part, and the chip grid must connect to every M9 strap along its length. The compact's limit is 1.65% of static drop per rail with the released macro power of 3 and 5 mW, so a chip grid planned for the released part's 1.35% on VDD takes it.
+
+The clock latencies below are the earliest and latest sinks on the rising edge in the flow's final clock report on the extracted layout, for A's layout of run 011 (which B keeps) and for the compact layout of run 022. On both layouts the latest ``clk`` sink is the clock pin of bank 3's way 0 data macro. Macro arrivals rest on the typical-only SRAM views and are estimates.
+
+.. list-table:: Clock insertion delay over all sinks (ps)
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - clock
+     - corner
+     - A and B
+     - compact
+   * - ``clk``
+     - slow
+     - 206.9 to 284.8
+     - 234.6 to 306.7
+   * - ``clk``
+     - fast
+     - 125.7 to 171.0
+     - 138.5 to 190.4
+   * - ``pclk``
+     - slow
+     - 96.0 to 116.0
+     - 128.3 to 157.2
+   * - ``pclk``
+     - fast
+     - 55.7 to 67.6
+     - 72.9 to 89.2
+
+The worst arcs of the compact timing models, at the least input slew and output load, are given below against A's (`A views`_). The fast value is that of the port that is worst at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12 12
+
+   * - arc
+     - ports
+     - A, SS (ps)
+     - compact, SS (ps)
+     - A, FF (ps)
+     - compact, FF (ps)
+   * - clock-to-output, ``clk``
+     - ``req_ready``
+     - 516.6
+     - 447.9
+     - 283.2
+     - 254.1
+   * - clock-to-output, ``clk``
+     - ``xlat_*`` (233 pins)
+     - 486.0
+     - 520.8
+     - 268.5
+     - 284.4
+   * - clock-to-output, ``clk``
+     - ``l2_*`` (50 pins)
+     - 449.9
+     - 475.4
+     - 250.9
+     - 261.3
+   * - clock-to-output, ``pclk``
+     - ``apb_*`` (34 pins)
+     - 210.8
+     - 264.6
+     - 117.6
+     - 146.5
+   * - setup, ``clk``
+     - ``xlat_ready``
+     - 139.0
+     - 124.2
+     - 60.1
+     - 64.1
+   * - setup, ``pclk``
+     - ``apb_paddr[11]`` on A, ``apb_pwdata[7]`` on the compact
+     - 19.3
+     - 20.3
+     - 5.0
+     - 3.1
+
+``apb_pwdata[7]`` is read only by the B function, which writes ``CTRL`` bit 7 from it. On these worst clock-to-output arcs the FF values are 0.55 to 0.57 of the SS values, as on A.
+
+The compact layout holds 3,432 spare cells in 180 groups on a pitch of 13.14 um, 3.73% of its cell area, with 5 spare flops on ``clk`` and 4 on ``pclk`` on the chains (run 022). The floorplan check finds every row site within 25 um of a group. None of the spares is in use.
+
+By the flow's reports the compact derivative leaves +52.6 ps of setup slack at SS and +12.6 ps of hold slack at FF inside the block (run 022). Its limits ask for at least +6 ps of hold at FF, as for the released part, so that the top's flat run still finds no hold violation inside it.

@@ -449,3 +449,156 @@ A macro's current comes down the M7 straps, runs along a core M6 strap for up to
 * Together they give 1.49% on the first fast layout (ranked with the M6 straps 0.096 um apart) and 1.48% on run 018's own layout, an estimate with the first layout's instance power.
 
 Wider macro straps (0.216 um, 1.64%) did less. M7 straps of 0.8 um gave 1.49% but lie off the M7 width table. M6 straps added to the macro grid replace the core's M6 straps over the macros and raised the drop to 3.11%. The new straps take 6.5% of the M5 and 6.1% of the M6 routing resources, and global routing of run 018 ended without overflow.
+
+Compact derivative
+------------------
+
+The compact derivative (``pigfish_vtu_compact``) is the unit for the next core, which has a smaller slot for it. The load-store queue keeps its size, so the notch stays 120.096 by 84.24 um, and the chip takes back 10% of the block's area. The derivative is a new base-layer build of the B function at 1.11 GHz in a smaller L, and the area comes back through the floorplan alone. The A and B steppings and the fast grade do not change, and their view manifests keep checking that.
+
+Function and timing are B's. The derivative reads B's patched RTL copy as make builds it and never writes it. It has its own design file with B's bench list at 0.9 ns, and A's mode SDCs are used unchanged. A path that placement, sizing, threshold choice and floorplan could not meet would get an RTL patch on a compact copy of its own, reviewed like any change of architecture. None was needed. The first layout met setup with +52.6 ps by the flow's reports (runs record 022).
+
+Outline
+~~~~~~~
+
+The compact limits cap the box at 45,228 um2, which is 90% of the released 50,254.1 um2 rounded down. The aspect ratio must lie between 1.3 and 1.5, with the notch at the top-right corner. As in the released floorplan, the height is a multiple of 2.16 um and the width a multiple of 0.432 um. The notch's inner corner must also lie on a row boundary and on the M4 pitch, so that the request pins keep their tracks relative to it.
+
+The box is 251.856 by 179.28 um (1.40:1, 45,152.7 um2). The height is 83 steps of 2.16 um, which puts the notch's lower edge at y 95.04 um, the top of 352 rows of 0.27 um, and leaves 8.352 um above the bottom bank blocks of 86.688 um. The width is 583 steps of 0.432 um, the widest within the goal at this height, because 584 steps give 45,230.2 um2. The inner corner is at (131.76, 95.04), on the M4 pitch, and the L is 35,035.9 um2.
+
+* Banks 0 and 1 hang from the top edge back to back (x 15.12 to 114.0 um). The top arm is 131.76 um wide, less than the 141 um that two bank blocks and three 14 um gaps need. Abutted, they leave a request strip of 17.76 um up to the request pins, above the 14 um that taps need.
+* Banks 2 and 3 keep their gap of 14.952 um, with bank 3 flush with the right edge (x 138.024 and 202.416 um). Between them and the translation pins lie 8.352 um, which is 25 rows (6.75 um) after the 1 um halo and the two tap-only rows under the notch's lower edge.
+* The cache stays in the bottom-left corner (x 0 to 82.5, y 0 to 46.8).
+
+.. list-table:: Released and compact floorplans
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A (run 011)
+     - compact (run 022)
+   * - bounding box
+     - 264.384 x 190.08 um, 50,254.1 um2
+     - 251.856 x 179.28 um, 45,152.7 um2
+   * - notch's inner corner
+     - (144.288, 105.84)
+     - (131.76, 95.04)
+   * - L
+     - 40,137 um2
+     - 35,035.9 um2
+   * - macros, 14,669 um2, share of the L
+     - 36.5%
+     - 41.9%
+   * - utilization of the L with 10,000 um2 of cells and taps
+     - 61.5%
+     - 70.4%
+   * - placed utilization of the L (floorplan check)
+     - 61.2%
+     - 70.1%
+   * - final utilization of the L
+     - 61.8%
+     - 71.1%
+   * - standard-cell area without taps, placed and final
+     - 9,700.4 and 9,935.9 um2
+     - 9,702.5 and 10,050.8 um2
+   * - taps
+     - 7,178
+     - 6,248
+   * - rows left by macros, halos and stack gaps
+     - 23,690 um2
+     - 18,773 um2
+   * - final cells and taps over those rows
+     - 42.8%
+     - 54.5%
+   * - top arm
+     - 144.288 um, banks 14.928 um apart
+     - 131.76 um, banks abutted
+   * - request strip
+     - 15.36 um
+     - 17.76 um
+   * - rows between banks 2 and 3 and the translation pins
+     - 65
+     - 25 (6.75 um)
+   * - left edge above the cache
+     - 143.3 um
+     - 132.5 um
+   * - 120 walk pins between the cache and bank 2
+     - 57.6 um at 0.48 um in 68.1 um
+     - 51.8 um at 0.432 um in 55.5 um
+   * - bank channels from the inner corner, along x and y to their centres
+     - 81 to 158 um
+     - 83 to 147 um
+
+The row areas are those of the floorplan logs, 1,624,829 and 1,287,616 sites of 0.054 by 0.27 um after the rows were cut at the macros. The floorplan check holds a fixed outline's starting utilization (cells without taps and spares, with the macros) to at most 72% of the L. The compact started at 68.6%.
+
+Pins
+~~~~
+
+Every port keeps its edge, its order and its layer. The request and translation pins keep their offsets from the notch's inner corner, and the floorplan check compares them with the released abstract, so the load-store queue meets the same pins. Two groups are spaced anew, and their exact places are in the integration notes (*Pigfish-VTU integration notes*, Compact derivative).
+
+* The walk port's 120 pins take 57.6 um at the released pitch of 0.48 um, more than the 55.5 um between the cache (x 82.5) and bank 2 (x 138.024). At 0.432 um they take 51.8 um, centred from x 84.54 um.
+* The left edge holds 308 pins, which take about 116 um at the released pitches, in the 132.5 um above the cache. The APB pins close up to 0.288 um, so that scan and reset still end below the clock at the middle of the edge (y 89.6 um). The credit pins stay between the clock and the context pins, nearer to bank 0 than on A.
+
+Macro spacing
+~~~~~~~~~~~~~
+
+The released rule puts macros 0 or at least 14 um from each other and from the edges, because row pieces narrower than 14 um get no taps. Neither the output strip nor the abutted top banks can follow it within the area goal, so the rule is restated by direction:
+
+* Across the rows (along x), a gap between two objects that cut a common row, macro to macro or macro to an edge, is 0 or at least 14 um.
+* Along y, a gap needs only one whole row beyond the 1 um halos, because its rows run on past the macros.
+* Two abutted columns whose stack gaps line up form one blocked gap. Bank 0's data column and bank 1's tag column abut in this way, and their macros form 6 diagonal pairs 0.096 um apart.
+
+The floorplan check changed with the rule, and its verdicts on the released layouts stay.
+
+Output queue and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output registers lose most of their strip, so the output queue moves toward the inner corner and into the gap between banks 2 and 3. The return side and the output flags were the released part's worst setup paths, and the translation links keep their 405 ps budgets. The placement was left to the timing-driven placer, with no fence or region. In run 022 the output queue's registers fill the 25-row strip above banks 2 and 3, the gap between them, the upper part of both banks' channels and the corner region left of bank 2 (x about 107 to 138 um, y about 60 to 95 um). The return side to the page counters (``u_return_xbar.mrg_stage`` to ``u_xlat_out.remaining``) is the worst placed path, at +38.1 ps. After the clock tree and repair it is no longer among the ten worst endpoints, and the final worst path lies in the pending-vector table (``u_pvt.offset_vaddr_q[0]`` to ``u_pvt.alloc_vpn_q[35]``, +52.6 ps).
+
+The central channels carry the crossbars at about 54% cell density, and over the macros only M5 to M7 are free for signals. Congestion was therefore judged at global route, before timing. No layer overflowed, and detailed routing ended without violations.
+
+.. list-table:: Global route usage by layer
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - layer
+     - A (run 011)
+     - compact (run 022)
+   * - M2
+     - 9.6%
+     - 12.9%
+   * - M3
+     - 18.6%
+     - 23.4%
+   * - M4
+     - 21.3%
+     - 25.3%
+   * - M5
+     - 12.0%
+     - 14.8%
+   * - M6
+     - 17.5%
+     - 21.1%
+   * - M7
+     - 11.1%
+     - 13.4%
+   * - all
+     - 15.0%
+     - 18.5%
+
+The router puts 1.8% of the die above what detailed routing can fill, against 0.4% on A.
+
+Power grid
+~~~~~~~~~~
+
+Macros cover 41.9% of the L instead of 36.5%, so the fast grade's grid over the SRAM columns is the starting point for the block's 1.65% of drop. Its macro straps come every 1.35 um and its core M6 straps are 0.544 um wide at 0.288 um spacing (Fast grade, Power grid). The macro power is the released 3 and 5 mW.
+
+At a width of 251.856 um the released offset of 2.7 um would put the last M7 and M9 straps past the right edge, where they are dropped, and bank 3's data column (x 235.136 to 251.856 um) would be fed from one side. The upright straps (M5 in the core, M7 and M9) therefore start at x 4.728 um. Their 23 pairs every 10.8 um end with the VSS strap at x 242.328 um and the VDD strap at 245.528 um, and every strap lies inside the die. The straps across (M6 and M8) keep their offset of 2.7 um.
+
+The request strip holds a single core M5 pair (x 123.5 um) between bank 1's data column and the request pins. The gap between banks 0 and 1 held the fast grade's worst node (runs record 018), so the solver's figures are read in this strip.
+
+Limits, test and CI
+~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF keeps at least +6 ps, with a hold repair margin of 15 ps as for the fast grade. Run 022 ended at +12.6 ps by the flow's reports.
+* The block keeps 1.65% of static drop per rail with the released macro power, so that the chip's share of 1.35% holds for every part.
+* The SLVT cap, the routing layers, the scan chains and the spare rules are the released ones. Run 022 holds 6.01% SLVT cells, 16 chains of 760 or 761 flops with 8 lockup latches, and 180 spare groups with 3.73% of the cell area.
+* CI runs the compact flow through detailed routing with its equivalence check, early sign-off and floorplan check. ``make signoff`` adds the compact level, and its views go to ``views/compact`` with a manifest that a rebuild must match.

@@ -144,7 +144,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
-# HAND-OFF VIEWS: make views STEPPING=a|b|fast
+# HAND-OFF VIEWS: make views STEPPING=a|b|fast|compact
 # The views are cut from the routed layout as it stands. They never rebuild it,
 # except on the way to a whole sign-off, which compares A's views with the
 # committed ones.
@@ -177,7 +177,7 @@ signoff: final views
 # setting is private, so that it never reaches the flow's own stages.
 views: private THREADS = $(VIEW_THREADS)
 views:
-	@case "$(STEPPING)" in a|b|fast) ;; *) echo "views: STEPPING must be a, b or fast"; exit 1;; esac
+	@case "$(STEPPING)" in a|b|fast|compact) ;; *) echo "views: STEPPING must be a, b, fast or compact"; exit 1;; esac
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 		test -f $(VIEWS_SOURCE)/$$file || { echo "views: no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
 	done

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs, and 55,141 synthesized cells up to run 006, 55,022 from run 007). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``, and ``routing`` from run 007) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2, fillers aside.
+Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs, and 55,141 synthesized cells up to run 006, 55,022 from run 007). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``, and ``routing`` from run 007) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2 (35,036 um2 for the compact derivative), fillers aside.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 9,936 (A and B), 10,086 (fast grade)
      - 61.8% (A and B), 62.2% (fast grade)
+   * - `022 <022_compact_start.rst>`_
+     - 0c94a91, compact derivative
+     - GDS
+     - +52.6 (slack passed)
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 10,051
+     - 71.1% of the compact L of 35,036 um2
