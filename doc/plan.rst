@@ -457,6 +457,12 @@ The compact derivative (``pigfish_vtu_compact``) is the unit for the next core, 
 
 Function and timing are B's. The derivative reads B's patched RTL copy as make builds it and never writes it. It has its own design file with B's bench list at 0.9 ns, and A's mode SDCs are used unchanged. A path that placement, sizing, threshold choice and floorplan could not meet would get an RTL patch on a compact copy of its own, reviewed like any change of architecture. None was needed. The first layout met setup with +52.6 ps by the flow's reports (runs record 022).
 
+.. image:: layout_compact.png
+   :width: 480
+   :alt: routed layout of the compact derivative
+
+The picture shows the routed compact layout of runs record 022 (``make layout-picture-compact``).
+
 Outline
 ~~~~~~~
 

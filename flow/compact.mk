@@ -12,7 +12,7 @@ COMPACT_VARS = THREADS=$(COMPACT_THREADS) FLOW_BUILD=$(FLOW_COMPACT) RTL_FILES="
 	LEVEL_SETTINGS=$(COMPACT_SETTINGS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_COMPACT)
 
 .PHONY: function-compact synth-compact floorplan-compact place-compact cts-compact route-compact final-compact \
-	flow-ci-compact equivalence-compact early-compact check-floorplan-compact image-compact
+	flow-ci-compact equivalence-compact early-compact check-floorplan-compact image-compact layout-picture-compact
 
 function-compact: rtl-b
 	signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_compact
@@ -20,6 +20,10 @@ function-compact: rtl-b
 synth-compact floorplan-compact place-compact cts-compact route-compact final-compact flow-ci-compact equivalence-compact \
 	check-floorplan-compact image-compact: rtl-b
 	@$(MAKE) --no-print-directory $(@:-compact=) $(COMPACT_VARS)
+
+# The plan's picture of the routed compact layout.
+layout-picture-compact: rtl-b
+	@$(MAKE) --no-print-directory layout-picture $(COMPACT_VARS) LAYOUT_PICTURE=doc/layout_compact.png
 
 early-compact: rtl-b
 	@$(MAKE) --no-print-directory early $(COMPACT_VARS) EARLY_OUT=$(BUILD)/signoff/early_compact

@@ -348,6 +348,7 @@ image: $(FLOW_BUILD)/$(STAGE).odb
 	@echo "image: $(FLOW_BUILD)/$(STAGE).png and $(FLOW_BUILD)/$(STAGE)_grid.png"
 
 # The README's picture of the routed design, doc/layout.png, comes from here.
+LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: $(FLOW_BUILD)/final.odb
-	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=800 IMAGE_NO_GRID=1 \
+	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$(abspath $(LAYOUT_PICTURE)) IMAGE_WIDTH=800 IMAGE_NO_GRID=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/layout_picture.log 2>&1
