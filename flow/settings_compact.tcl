@@ -31,3 +31,8 @@ set ::sram_strap_pitch 1.35
 set ::core_m6_width 0.544
 set ::core_m6_spacing 0.288
 set ::strap_offset_x 4.728
+
+# The logic stands denser than on the released part, and its rails carried
+# current up to 5.4 um to the next core M5 strap. Straps every 5.4 um quarter
+# that drop.
+set ::core_m5_pitch 5.4

@@ -68,6 +68,7 @@ set ::core_m6_width 0.288
 set ::core_m6_spacing 0.096
 set ::sram_strap_pitch 2.7
 set ::strap_offset_x 2.7
+set ::core_m5_pitch 10.8
 set ::walk_pin_start 86.4
 set ::walk_pin_pitch 0.48
 set ::apb_pin_pitch 0.384
