@@ -392,7 +392,7 @@ What differs from the B stepping:
 
 * Outline. The box is 251.856 by 179.28 um (45,152.7 um2). The LEF has that size and 765 pins, 763 of them signal pins, and equals the DEF. The notch is the released 120.096 by 84.24 um, with its inner corner at (131.76, 95.04) instead of (144.288, 105.84), and the L is 35,035.9 um2.
 * Pins. Every port keeps its edge, order, layer and 0.288 um length, on a routing track. The request and translation pins keep their offsets from the notch's inner corner, so they move with the corner, by 12.528 um in x and 10.8 um in y. The walk port and the left-edge groups are spaced anew (table below).
-* Grid. Below M8 the grid is built as the fast grade's, with macro straps every 1.35 um and core M6 straps of 0.544 um. The upright straps (M5, M7 and M9) start at x 4.728 um, the compact's own offset, so its M9 straps do not line up with the released part's and the supply pins cannot be compared with the released abstract. The chip connects on the M8 and M9 straps of the compact's own abstract (table below).
+* Grid. Below M8 the grid is built as the fast grade's, with macro straps every 1.35 um and core M6 straps of 0.544 um, and the core M5 straps come every 5.4 um instead of 10.8 um. The two rows under the walk port hold only taps and end caps, because the walk pins keep the core straps off their rails (*Pigfish-VTU plan*, Compact derivative). The upright straps (M5, M7 and M9) start at x 4.728 um, the compact's own offset, so its M9 straps do not line up with the released part's and the supply pins cannot be compared with the released abstract. The chip connects on the M8 and M9 straps of the compact's own abstract (table below).
 * Netlist. The cells, their sizes and thresholds, the clock tree and the spare cells are those of the compact layout. Register instances keep their RTL names, but every other instance and net name, even where it repeats one of B's (``clkbuf_leaf_1_clk``), stands for another cell or net, so an ECO on one part does not apply to the other.
 * Function. ``CTRL`` bit 7 and the fill suppression are those of the B stepping, in ordinary cells. Software tells the compact derivative from A as it tells B from A.
 

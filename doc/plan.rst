@@ -599,7 +599,14 @@ Macros cover 41.9% of the L instead of 36.5%, so the fast grade's grid over the 
 
 At a width of 251.856 um the released offset of 2.7 um would put the last M7 and M9 straps past the right edge, where they are dropped, and bank 3's data column (x 235.136 to 251.856 um) would be fed from one side. The upright straps (M5 in the core, M7 and M9) therefore start at x 4.728 um. Their 23 pairs every 10.8 um end with the VSS strap at x 242.328 um and the VDD strap at 245.528 um, and every strap lies inside the die. The straps across (M6 and M8) keep their offset of 2.7 um.
 
-The request strip holds a single core M5 pair (x 123.5 um) between bank 1's data column and the request pins. The gap between banks 0 and 1 held the fast grade's worst node (runs record 018), so the solver's figures are read in this strip.
+The request strip held a single core M5 pair (x 123.5 um) between bank 1's data column and the request pins. The gap between banks 0 and 1 held the fast grade's worst node (runs record 018), so the solver's figures are read in this strip.
+
+The first compact layout dropped 14.9 mV (2.12%) on VDD and 12.1 mV (1.73%) on VSS (runs record 023). Two causes, and their fixes:
+
+* The walk pins stand on M5 every 0.432 um, closer than the 0.48 um at which a core M5 strap pair fits between two pins with the M5 spacing to both. Every core strap above the walk port then stops short of the two lowest rails, which get no via between the cache and bank 2. The two rows that draw from them are kept free of cells, as under the translation pins. On A the walk pins stand 0.48 um apart and the rule changes nothing.
+* The logic is denser than on the released part (54% of the free rows against 43%), and a rail carried a row's current up to 5.4 um to the next core M5 strap. The compact core M5 straps come every 5.4 um instead of 10.8 um, which quarters that part of the drop and takes another 2.9% of the M5 tracks outside the macros.
+
+With both, the solver put the compact at 9.1 mV (1.30%) on VDD and 5.1 mV (0.73%) on VSS with the first layout's instance power, 3.8 mV in the request strip and 7.5 mV at bank 3's data column.
 
 Limits, test and CI
 ~~~~~~~~~~~~~~~~~~~

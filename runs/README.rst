@@ -236,3 +236,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 10,051
      - 71.1% of the compact L of 35,036 um2
+   * - `023 <023_compact_drop.rst>`_
+     - 9e62257 (layout of 022); variants at 1627bf8
+     - sign-off ir failed (2.12% VDD); two variants to GDS
+     - +49.5 (chosen variant)
+     - 0
+     - +11.9 (chosen variant)
+     - 0
+     - 0
+     - 10,103
+     - 71.2% of the compact L
