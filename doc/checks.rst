@@ -36,6 +36,8 @@ Each check prints one line, ``CHECK name PASS|FAIL figure``, names the stage it 
 
 ``make checks-fast`` runs all five on the fast grade (``pigfish_vtu_fast``). They read its RTL copy, its synthesized netlist and its latest layouts in ``build/flow_fast/``, and the clock tree is loaded with the fast grade's constraints. Logs go to ``build/checks_fast/``. Every stage name in the result lines ends in ``_fast`` (``rtl_fast``, ``synth_fast``, ``final_fast``), so that no line can be taken for one of A's, and the last line counts the checks that failed.
 
+``make checks-compact`` runs all five on the compact derivative (``pigfish_vtu_compact``). They read B's patched RTL copy, the compact synthesized netlist and its latest layouts in ``build/flow_compact/``, with A's constraints. Logs go to ``build/checks_compact/``, and every stage name in the result lines ends in ``_compact``.
+
 Four-state run after reset
 --------------------------
 
