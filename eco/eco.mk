@@ -44,6 +44,10 @@ respin-netlist: $(FLOW_A)/final.odb
 	@mkdir -p $(FLOW_B)
 	$(call run_stage,respin_netlist,$(RESPIN_ENV) NETLIST_ONLY=1 $(LAYOUT) flow/respin.tcl)
 
+# B's synthesis runs in a make of its own with FLOW_BUILD set to B's folder, in
+# which the flow's final rules name B's layout too. That make only synthesizes,
+# so the respin's rules are left out of it.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(FLOW_B)))
 $(FLOW_B)/respin.sums: flow-force | $(FLOW_A)/final.odb
 	$(call input_sums,$(FLOW_A)/final.def $(B_REWIRE) flow/respin.tcl flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC) tools/tools.mk,$(LAYOUT_SETTINGS))
 
@@ -58,6 +62,7 @@ $(FLOW_B)/final.gds: $(FLOW_B)/final.odb flow/gds.py
 	@mv $(FLOW_B)/final.gds.partial $@
 
 respin final-b: $(FLOW_B)/final.odb $(FLOW_B)/final.gds
+endif
 
 # A Tcl script (SCRIPT) run on a layout's database (DB) with the flow's setup.
 .PHONY: layout-script
