@@ -25,7 +25,7 @@ $(B_RTL_FILES) &: $(B_DIR)/rtl.sums
 rtl-b: $(B_RTL_FILES)
 
 function-b: rtl-b
-	signoff run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_b
+	$(call function_runs,$(SIGNOFF_CONFIG_B),$(BUILD)/signoff/function_b)
 
 # METAL-ONLY RESPIN
 # The B layout is A's routed database with spares rewired as the rewiring file

@@ -15,7 +15,7 @@ COMPACT_VARS = THREADS=$(COMPACT_THREADS) FLOW_BUILD=$(FLOW_COMPACT) RTL_FILES="
 	flow-ci-compact equivalence-compact early-compact check-floorplan-compact image-compact layout-picture-compact
 
 function-compact: rtl-b
-	signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_compact
+	$(call function_runs,$(SIGNOFF_CONFIG_COMPACT),$(BUILD)/signoff/function_compact)
 
 synth-compact floorplan-compact place-compact cts-compact route-compact final-compact flow-ci-compact equivalence-compact \
 	check-floorplan-compact image-compact: rtl-b

@@ -40,7 +40,7 @@ $(FAST_RTL_FILES) &: $(FAST_DIR)/rtl.sums
 rtl-fast: $(FAST_RTL_FILES)
 
 function-fast: rtl-fast
-	signoff run $(SIGNOFF_CONFIG_FAST) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function_fast
+	$(call function_runs,$(SIGNOFF_CONFIG_FAST),$(BUILD)/signoff/function_fast)
 
 synth-fast floorplan-fast place-fast cts-fast route-fast final-fast flow-ci-fast equivalence-fast check-floorplan-fast: rtl-fast
 	@$(MAKE) --no-print-directory $(@:-fast=) $(FAST_VARS)
