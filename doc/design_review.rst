@@ -265,7 +265,7 @@ The compact derivative's plan and limits were checked before its layout started,
      - The first sketch's box of 252.288 by 179.28 um is 45,230.19 um2, over the draft goal of 45,230 um2, and that goal was not 10% below the released 50,254.1 um2, of which 90% is 45,228.7 um2. At the new width the last M7 and M9 straps of the released offsets overrun the right edge and are dropped, so the right side of bank 3's data column would be fed from one side only.
      - medium
      - The goal is at most 45,228 um2, and the width 251.856 um (45,152.7 um2). The upright straps start at x 4.728 um, set for the new width.
-     - the ``die_area_um2`` goal of the compact limits and the floorplan check's outline size item (45,152.7 um2 against 45,228), the ir check and the solver's worst node in run 023, open
+     - the ``die_area_um2`` goal of the compact limits and the floorplan check's outline size item (45,152.7 um2 against 45,228), the ir check and the solver's worst node (run 023 failed at 2.12% on the walk port's starved rails, fixed there; run 024 passed at 1.30% VDD and 0.86% VSS, 4.6 mV in the request strip and 7.5 mV at bank 3's data column)
    * - C2
      - The released rule puts macros 0 or at least 14 um from each other and from the edges. The sketch leaves 8.352 um between banks 2 and 3 and the notch's lower edge, and the abutted banks 0 and 1 leave 0.096 um diagonally between their aligned stack gaps, so the floorplan check's macro item gave 10 misses on the first compact database. Neither gap can follow the rule within the area goal.
      - medium

@@ -475,7 +475,7 @@ The places are pin centres from the DEF of each layout. The first request pin li
 
 The straps are 1.6 um wide, as on the released part, and the chip grid must connect to every M9 strap along its length. The compact's limit is 1.65% of static drop per rail with the released macro power of 3 and 5 mW, so a chip grid planned for the released part's 1.35% on VDD takes it.
 
-The clock latencies below are the earliest and latest sinks on the rising edge in the flow's final clock report on the extracted layout, for A's layout of run 011 (which B keeps) and for the compact layout of run 022. On both layouts the latest ``clk`` sink is the clock pin of bank 3's way 0 data macro. Macro arrivals rest on the typical-only SRAM views and are estimates.
+The clock latencies below are the earliest and latest sinks on the rising edge in the flow's final clock report on the extracted layout, for A's layout of run 011 (which B keeps) and for the compact layout of run 024. On both layouts the latest ``clk`` sink is the clock pin of bank 3's way 0 data macro. Macro arrivals rest on the typical-only SRAM views and are estimates.
 
 .. list-table:: Clock insertion delay over all sinks (ps)
    :header-rows: 1
@@ -488,21 +488,44 @@ The clock latencies below are the earliest and latest sinks on the rising edge i
    * - ``clk``
      - slow
      - 206.9 to 284.8
-     - 234.6 to 306.7
+     - 207.2 to 298.8
    * - ``clk``
      - fast
      - 125.7 to 171.0
-     - 138.5 to 190.4
+     - 124.0 to 181.0
    * - ``pclk``
      - slow
      - 96.0 to 116.0
-     - 128.3 to 157.2
+     - 117.1 to 139.6
    * - ``pclk``
      - fast
      - 55.7 to 67.6
-     - 72.9 to 89.2
+     - 66.8 to 80.1
 
-The worst arcs of the compact timing models, at the least input slew and output load, are given below against A's (`A views`_). The fast value is that of the port that is worst at SS.
+The clock-tree check (``make checks-compact``) on the extracted layout of run 024 gives the arrivals at the port registers and the macros below.
+
+.. list-table:: Clock insertion delay, compact derivative (ps)
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - clock
+     - sinks
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - port registers
+     - 243 to 256
+     - 144 to 152
+   * - ``clk``
+     - 34 SRAM macros
+     - 254 to 299
+     - 153 to 181
+   * - ``pclk``
+     - port registers
+     - 138 to 140
+     - 77 to 79
+
+The worst arcs of the compact timing models, written from the layout of run 024, at the least input slew and output load, are given below against A's (`A views`_). The fast value is that of the port that is worst at SS.
 
 .. list-table::
    :header-rows: 1
@@ -517,42 +540,65 @@ The worst arcs of the compact timing models, at the least input slew and output 
    * - clock-to-output, ``clk``
      - ``req_ready``
      - 516.6
-     - 447.9
+     - 453.8
      - 283.2
-     - 254.1
+     - 256.4
    * - clock-to-output, ``clk``
      - ``xlat_*`` (233 pins)
      - 486.0
-     - 520.8
+     - 484.2
      - 268.5
-     - 284.4
+     - 261.5
    * - clock-to-output, ``clk``
      - ``l2_*`` (50 pins)
      - 449.9
-     - 475.4
+     - 462.2
      - 250.9
-     - 261.3
+     - 253.1
    * - clock-to-output, ``pclk``
      - ``apb_*`` (34 pins)
      - 210.8
-     - 264.6
+     - 263.7
      - 117.6
-     - 146.5
+     - 144.3
    * - setup, ``clk``
      - ``xlat_ready``
      - 139.0
-     - 124.2
+     - 159.7
      - 60.1
-     - 64.1
+     - 78.1
    * - setup, ``pclk``
-     - ``apb_paddr[11]`` on A, ``apb_pwdata[7]`` on the compact
+     - ``apb_paddr[11]`` on A, ``apb_paddr[3]`` on the compact
      - 19.3
-     - 20.3
+     - 24.4
      - 5.0
-     - 3.1
+     - 8.1
 
-``apb_pwdata[7]`` is read only by the B function, which writes ``CTRL`` bit 7 from it. On these worst clock-to-output arcs the FF values are 0.55 to 0.57 of the SS values, as on A.
+On these worst clock-to-output arcs the FF values of the compact are 0.54 to 0.57 of the SS values, against 0.55 to 0.57 on A.
 
-The compact layout holds 3,432 spare cells in 180 groups on a pitch of 13.14 um, 3.73% of its cell area, with 5 spare flops on ``clk`` and 4 on ``pclk`` on the chains (run 022). The floorplan check finds every row site within 25 um of a group. None of the spares is in use.
+The compact layout of run 024 holds its spare cells in 180 groups on a pitch of 13.08 um, with 5 spare flops on ``clk`` and 4 on ``pclk`` on the chains. By the spares check (``make checks-compact``) the free spare cells make 3.44% of its cell area, the farthest row site lies 10.1 um from a group, and none of the spares is in use.
 
-By the flow's reports the compact derivative leaves +52.6 ps of setup slack at SS and +12.6 ps of hold slack at FF inside the block (run 022). Its limits ask for at least +6 ps of hold at FF, as for the released part, so that the top's flat run still finds no hold violation inside it.
+Sign-off passed all 29 of its checks that apply to the compact layout of run 024. It puts the mean arrival of ``clk`` at the compact's port registers at 233 ps at SS, 174 ps at TT and 141 ps at FF, with 7.1 ps of port skew at SS, and that of ``pclk`` at 131, 95 and 74 ps. The top should clock its own registers on the block's links at these mean arrivals.
+
+The compact derivative leaves +53.1 ps of setup slack at SS and +13.3 ps of hold slack at FF inside the block (run 024), against +49.5 and +11.9 ps by the flow's reports. Its limits ask for at least +6 ps of hold at FF, as for the released part, so that the top's flat run still finds no hold violation inside it.
+
+At the workload, sign-off puts the compact derivative at 190.8 mW at TT, the released part's figure. Of this, 166.5 mW is in the SRAMs, whose power is the released macro figure and an estimate.
+
+.. list-table:: Static drop inside the compact derivative and the share left to the chip, of 3% per rail (run 024)
+   :header-rows: 1
+   :widths: 10 22 46 22
+
+   * - rail
+     - block
+     - worst node
+     - chip
+   * - VDD
+     - 1.30% (9.1 mV)
+     - bank 0's way 3 data macro, at (56.2, 168.48) um
+     - 1.70%
+   * - VSS
+     - 0.86% (6 mV)
+     - leaf clock buffer ``clkbuf_leaf_335_clk`` in the gap between banks 2 and 3, at (189.108, 59.4) um
+     - 2.14%
+
+Both rails stay within the compact's limit of 1.65%. The block's figures hold each of its 23 M9 straps per rail at the supply over its whole length, as for the released part.

@@ -455,13 +455,13 @@ Compact derivative
 
 The compact derivative (``pigfish_vtu_compact``) is the unit for the next core, which has a smaller slot for it. The load-store queue keeps its size, so the notch stays 120.096 by 84.24 um, and the chip takes back 10% of the block's area. The derivative is a new base-layer build of the B function at 1.11 GHz in a smaller L, and the area comes back through the floorplan alone. The A and B steppings and the fast grade do not change, and their view manifests keep checking that.
 
-Function and timing are B's. The derivative reads B's patched RTL copy as make builds it and never writes it. It has its own design file with B's bench list at 0.9 ns, and A's mode SDCs are used unchanged. A path that placement, sizing, threshold choice and floorplan could not meet would get an RTL patch on a compact copy of its own, reviewed like any change of architecture. None was needed. The first layout met setup with +52.6 ps by the flow's reports (runs record 022).
+Function and timing are B's. The derivative reads B's patched RTL copy as make builds it and never writes it. It has its own design file with B's bench list at 0.9 ns, and A's mode SDCs are used unchanged. A path that placement, sizing, threshold choice and floorplan could not meet would get an RTL patch on a compact copy of its own, reviewed like any change of architecture. None was needed. The first layout met setup with +52.6 ps by the flow's reports (runs record 022), and the current layout, with the grid changes described under Power grid below, meets it with +49.5 ps (run 024).
 
 .. image:: layout_compact.png
    :width: 480
    :alt: routed layout of the compact derivative
 
-The picture shows the routed compact layout of runs record 022 (``make layout-picture-compact``).
+The picture shows the routed first compact layout of runs record 022 (``make layout-picture-compact``).
 
 Outline
 ~~~~~~~
@@ -476,64 +476,82 @@ The box is 251.856 by 179.28 um (1.40:1, 45,152.7 um2). The height is 83 steps o
 
 .. list-table:: Released and compact floorplans
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - item
      - A (run 011)
-     - compact (run 022)
+     - compact, first layout (run 022)
+     - compact, current layout (run 024)
    * - bounding box
      - 264.384 x 190.08 um, 50,254.1 um2
      - 251.856 x 179.28 um, 45,152.7 um2
+     - as run 022
    * - notch's inner corner
      - (144.288, 105.84)
      - (131.76, 95.04)
+     - as run 022
    * - L
      - 40,137 um2
      - 35,035.9 um2
+     - as run 022
    * - macros, 14,669 um2, share of the L
      - 36.5%
      - 41.9%
+     - as run 022
    * - utilization of the L with 10,000 um2 of cells and taps
      - 61.5%
      - 70.4%
+     - as run 022
    * - placed utilization of the L (floorplan check)
      - 61.2%
      - 70.1%
+     - 70.2%
    * - final utilization of the L
      - 61.8%
      - 71.1%
+     - 71.2%
    * - standard-cell area without taps, placed and final
      - 9,700.4 and 9,935.9 um2
      - 9,702.5 and 10,050.8 um2
+     - 9,736.8 and 10,103.1 um2
    * - taps
      - 7,178
+     - 6,248
      - 6,248
    * - rows left by macros, halos and stack gaps
      - 23,690 um2
      - 18,773 um2
+     - 18,773 um2
    * - final cells and taps over those rows
      - 42.8%
      - 54.5%
+     - 54.8%
    * - top arm
      - 144.288 um, banks 14.928 um apart
      - 131.76 um, banks abutted
+     - as run 022
    * - request strip
      - 15.36 um
      - 17.76 um
+     - as run 022
    * - rows between banks 2 and 3 and the translation pins
      - 65
      - 25 (6.75 um)
+     - as run 022
    * - left edge above the cache
      - 143.3 um
      - 132.5 um
+     - as run 022
    * - 120 walk pins between the cache and bank 2
      - 57.6 um at 0.48 um in 68.1 um
      - 51.8 um at 0.432 um in 55.5 um
+     - as run 022
    * - bank channels from the inner corner, along x and y to their centres
      - 81 to 158 um
      - 83 to 147 um
+     - as run 022
 
-The row areas are those of the floorplan logs, 1,624,829 and 1,287,616 sites of 0.054 by 0.27 um after the rows were cut at the macros. The floorplan check holds a fixed outline's starting utilization (cells without taps and spares, with the macros) to at most 72% of the L. The compact started at 68.6%.
+The row areas are those of the floorplan logs, 1,624,829 and 1,287,616 sites of 0.054 by 0.27 um after the rows were cut at the macros. The floorplan check holds a fixed outline's starting utilization (cells without taps and spares, with the macros) to at most 72% of the L. The compact started at 68.6% in run 022 and at 68.7% in run 024.
 
 Pins
 ~~~~
@@ -557,40 +575,50 @@ The floorplan check changed with the rule, and its verdicts on the released layo
 Output queue and congestion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output registers lose most of their strip, so the output queue moves toward the inner corner and into the gap between banks 2 and 3. The return side and the output flags were the released part's worst setup paths, and the translation links keep their 405 ps budgets. The placement was left to the timing-driven placer, with no fence or region. In run 022 the output queue's registers fill the 25-row strip above banks 2 and 3, the gap between them, the upper part of both banks' channels and the corner region left of bank 2 (x about 107 to 138 um, y about 60 to 95 um). The return side to the page counters (``u_return_xbar.mrg_stage`` to ``u_xlat_out.remaining``) is the worst placed path, at +38.1 ps. After the clock tree and repair it is no longer among the ten worst endpoints, and the final worst path lies in the pending-vector table (``u_pvt.offset_vaddr_q[0]`` to ``u_pvt.alloc_vpn_q[35]``, +52.6 ps).
+The output registers lose most of their strip, so the output queue moves toward the inner corner and into the gap between banks 2 and 3. The return side and the output flags were the released part's worst setup paths, and the translation links keep their 405 ps budgets. The placement was left to the timing-driven placer, with no fence or region. In run 022 the output queue's registers fill the 25-row strip above banks 2 and 3, the gap between them, the upper part of both banks' channels and the corner region left of bank 2 (x about 107 to 138 um, y about 60 to 95 um). The return side to the page counters (``u_return_xbar.mrg_stage`` to ``u_xlat_out.remaining``) is the worst placed path of run 022, at +38.1 ps. After the clock tree and repair it is no longer among the ten worst endpoints, and the final worst path of run 022 lies in the pending-vector table (``u_pvt.offset_vaddr_q[0]`` to ``u_pvt.alloc_vpn_q[35]``, +52.6 ps).
 
-The central channels carry the crossbars at about 54% cell density, and over the macros only M5 to M7 are free for signals. Congestion was therefore judged at global route, before timing. No layer overflowed, and detailed routing ended without violations.
+The current layout's place report (run 024) gives no cell locations, so the queue's placement above is run 022's and was not checked on it. Its timing story holds only in part. The three worst placed paths still end at the page counters, but the worst two start at the output queue's own group count (``u_xlat_out.group_count[2]`` to ``u_xlat_out.remaining[1][6]``, +50.7 ps), and the return side comes third, at +53.7 ps. After the clock tree and repair, the return side (``u_return_xbar.mrg_stage[41]`` to ``u_xlat_out.remaining[13][6]``) is the final worst path of run 024, at +49.5 ps.
+
+The central channels carry the crossbars at the density of the free rows given in the floorplan table above, and over the macros only M5 to M7 are free for signals. Congestion was therefore judged at global route, before timing. No layer overflowed, and detailed routing ended without violations, in both runs.
 
 .. list-table:: Global route usage by layer
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - layer
      - A (run 011)
-     - compact (run 022)
+     - compact, first layout (run 022)
+     - compact, current layout (run 024)
    * - M2
      - 9.6%
      - 12.9%
+     - 13.3%
    * - M3
      - 18.6%
      - 23.4%
+     - 24.6%
    * - M4
      - 21.3%
      - 25.3%
+     - 26.1%
    * - M5
      - 12.0%
      - 14.8%
+     - 15.3%
    * - M6
      - 17.5%
      - 21.1%
+     - 21.5%
    * - M7
      - 11.1%
      - 13.4%
+     - 14.2%
    * - all
      - 15.0%
      - 18.5%
+     - 19.2%
 
-The router puts 1.8% of the die above what detailed routing can fill, against 0.4% on A.
+The router puts 1.8% of the die above what detailed routing can fill in run 022 and 1.7% in run 024, against 0.4% on A. The tightest area of run 024, at 120% of what detailed routing can fill, lies at (216.6, 65.0) to (218.9, 67.3) um, over bank 3's tag column.
 
 Power grid
 ~~~~~~~~~~
@@ -604,14 +632,14 @@ The request strip held a single core M5 pair (x 123.5 um) between bank 1's data 
 The first compact layout dropped 14.9 mV (2.12%) on VDD and 12.1 mV (1.73%) on VSS (runs record 023). Two causes, and their fixes:
 
 * The walk pins stand on M5 every 0.432 um, closer than the 0.48 um at which a core M5 strap pair fits between two pins with the M5 spacing to both. Every core strap above the walk port then stops short of the two lowest rails, which get no via between the cache and bank 2. The two rows that draw from them are kept free of cells, as under the translation pins. On A the walk pins stand 0.48 um apart and the rule changes nothing.
-* The logic is denser than on the released part (54% of the free rows against 43%), and a rail carried a row's current up to 5.4 um to the next core M5 strap. The compact core M5 straps come every 5.4 um instead of 10.8 um, which quarters that part of the drop and takes another 2.9% of the M5 tracks outside the macros.
+* The logic of the first layout is denser than on the released part (54% of the free rows against 43%), and a rail carried a row's current up to 5.4 um to the next core M5 strap. The compact core M5 straps come every 5.4 um instead of 10.8 um, which quarters that part of the drop and takes another 2.9% of the M5 tracks outside the macros.
 
-With both, the solver put the compact at 9.1 mV (1.30%) on VDD and 5.1 mV (0.73%) on VSS with the first layout's instance power, 3.8 mV in the request strip and 7.5 mV at bank 3's data column.
+With both, the solver put the compact at 9.1 mV (1.30%) on VDD and 5.1 mV (0.73%) on VSS with the first layout's instance power, 3.8 mV in the request strip and 7.5 mV at bank 3's data column. Sign-off of the current layout (run 024), with its own instance power, reads 9.1 mV (1.30%) on VDD at bank 0's way 3 data macro and 6 mV (0.86%) on VSS at a leaf clock buffer in the gap between banks 2 and 3.
 
 Limits, test and CI
 ~~~~~~~~~~~~~~~~~~~
 
-* Hold at FF keeps at least +6 ps, with a hold repair margin of 15 ps as for the fast grade. Run 022 ended at +12.6 ps by the flow's reports.
+* Hold at FF keeps at least +6 ps, with a hold repair margin of 15 ps as for the fast grade. Run 022 ended at +12.6 ps and run 024 at +11.9 ps by the flow's reports.
 * The block keeps 1.65% of static drop per rail with the released macro power, so that the chip's share of 1.35% holds for every part.
-* The SLVT cap, the routing layers, the scan chains and the spare rules are the released ones. Run 022 holds 6.01% SLVT cells, 16 chains of 760 or 761 flops with 8 lockup latches, and 180 spare groups with 3.73% of the cell area.
+* The SLVT cap, the routing layers, the scan chains and the spare rules are the released ones. Run 022 holds 6.01% SLVT cells, 16 chains of 760 or 761 flops with 8 lockup latches, and 180 spare groups with 3.73% of the cell area. Run 024 holds 2.72% SLVT cells, 16 chains of 760 or 761 flops with 5 lockup latches, and 180 spare groups whose free cells make 3.44% of the final cell area by the spares check.
 * CI runs the compact flow through detailed routing with its equivalence check, early sign-off and floorplan check. ``make signoff`` adds the compact level, and its views go to ``views/compact`` with a manifest that a rebuild must match.

@@ -246,3 +246,23 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - 10,103
      - 71.2% of the compact L
+   * - `024 <024_compact_signoff.rst>`_
+     - 1627bf8 (views 1f49fc4)
+     - compact whole sign-off, PASS
+     - +49.5 (+53.1)
+     - 0
+     - +11.9 (+13.3)
+     - 0
+     - 0
+     - 10,103
+     - 71.2% of the compact L
+   * - `025 <025_ci_time.rst>`_
+     - 3b92db5, clean clone
+     - CI, 18 of 18 steps passed in 2,310 s
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -

@@ -49,6 +49,31 @@ pigfish_vtu_b,setup_slack_ns,0.073131
 pigfish_vtu_b,synth_cells,55912
 pigfish_vtu_b,timed_endpoints,53988
 pigfish_vtu_b,wire_length_um,543824
+pigfish_vtu_compact,bench_credit_loop_cycles,1
+pigfish_vtu_compact,bench_cycles,9386
+pigfish_vtu_compact,bench_fill_drain_cycles,8
+pigfish_vtu_compact,bench_fill_resume_after_sweep_cycles,175
+pigfish_vtu_compact,bench_fill_resume_cycles,435
+pigfish_vtu_compact,bench_first_page_cycles,5
+pigfish_vtu_compact,bench_hit_pages_per_kcycle,3937
+pigfish_vtu_compact,bench_lanes,4
+pigfish_vtu_compact,bench_miss_walk_start_cycles,9
+pigfish_vtu_compact,bench_pwc_hit_walk_reads,8
+pigfish_vtu_compact,bench_pwc_miss_walk_reads,24
+pigfish_vtu_compact,cell_area_um2,10103.1
+pigfish_vtu_compact,core_area_um2,45152.7
+pigfish_vtu_compact,die_area_um2,45152.7
+pigfish_vtu_compact,excepted_endpoints,300
+pigfish_vtu_compact,exceptions,10
+pigfish_vtu_compact,hit_pages_per_lane_kcycle,984.25
+pigfish_vtu_compact,hold_slack_ns,0.013314
+pigfish_vtu_compact,max_delays_ns,0.9
+pigfish_vtu_compact,period_ns,0.9
+pigfish_vtu_compact,power_mw,190.811
+pigfish_vtu_compact,setup_slack_ns,0.053089
+pigfish_vtu_compact,synth_cells,55912
+pigfish_vtu_compact,timed_endpoints,53992
+pigfish_vtu_compact,wire_length_um,556879
 pigfish_vtu_fast,bench_credit_loop_cycles,1
 pigfish_vtu_fast,bench_cycles,9407
 pigfish_vtu_fast,bench_fill_drain_cycles,8
