@@ -50,9 +50,4 @@ CHECKS_COMPACT_VARS = $(COMPACT_VARS) CHECKS_BUILD=$(CHECKS_COMPACT_BUILD) XPROP
 
 .PHONY: checks-compact
 checks-compact: rtl-b
-	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(CHECKS_COMPACT_VARS) || failed=$$((failed + 1)); \
-	done; \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks of the compact derivative failed"; \
-	[ $$failed -eq 0 ]
+	$(call level_checks,$(CHECKS_COMPACT_VARS),the compact derivative)

@@ -62,12 +62,7 @@ CHECKS_FAST_VARS = $(FAST_VARS) CHECKS_BUILD=$(CHECKS_FAST_BUILD) XPROP_RTL_STAG
 
 .PHONY: checks-fast
 checks-fast: rtl-fast
-	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(CHECKS_FAST_VARS) || failed=$$((failed + 1)); \
-	done; \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks of the fast grade failed"; \
-	[ $$failed -eq 0 ]
+	$(call level_checks,$(CHECKS_FAST_VARS),the fast grade)
 
 # The fast grade's views are cut from its own layout with its own constraints.
 ifeq ($(STEPPING),fast)

@@ -32,6 +32,17 @@ checks:
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
 	[ $$failed -eq 0 ]
 
+# The own checks of another level: its make variables, then its name in the
+# tally line.
+define level_checks
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(1) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks of $(2) failed"; \
+	[ $$failed -eq 0 ]
+endef
+
 checks-selftest:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check-selftest || failed=$$((failed + 1)); done; \
