@@ -47,6 +47,11 @@ The drop's worst VDD node is bank 0's way 3 data macro (9.1 mV at 56.2, 168.5 um
 
 The own checks of the same layout (``make checks-compact``) passed 5 of 5: SLVT 3.91% after synthesis and 2.72% of the final cells, 3.44% of the cell area in free spares with the farthest row site 10.1 um from a group, 16 chains of 760 to 761 flops shifted through, no unknown control output after reset, and the clock tree's port registers within 13 ps at SS. The floorplan check passed 10 of 10 on its placed DEF and failed each of its seven faults on its own item.
 
+Rebuilds
+--------
+
+After the flow's shared scripts changed for the compact derivative (floorplan, grid and setup), ``make final``, ``final-b``, ``final-fast`` and ``final-compact`` ran at commit f3fca8c in a separate checkout with an empty build folder, followed by ``make views`` for each part. The views of all four parts, the manifests of their GDS, DEF, netlist and SPEF included, equal the committed ones byte for byte. So A, B and the fast grade are unchanged, and the compact layout rebuilds from committed files.
+
 Memory and cores
 ----------------
 
