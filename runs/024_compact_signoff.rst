@@ -55,4 +55,4 @@ After the flow's shared scripts changed for the compact derivative (floorplan, g
 Memory and cores
 ----------------
 
-The run took 88 minutes of wall time, from 06:28 to 07:56, and 25,819 s of user time, about 4.9 cores on average (``/usr/bin/time``). From 07:15 the clean-clone CI run of runs record 025 ran beside it. The largest single process held 9.4 GB. The sum of the resident memory of the run's processes, sampled every 10 s, peaked at 21.4 GB. Two whole runs side by side would need about 43 GB of the machine's 47 GB, which leaves too little for the tools' own peaks, so ``make signoff`` keeps one whole run at a time by default. The whole runs of A, B and the fast grade were not measured in this way. Their designs have the same cell count within 2%.
+The run took 88 minutes of wall time, from 06:28 to 07:56, and 25,819 s of user time, about 4.9 cores on average (``/usr/bin/time``). From 07:15 the clean-clone CI run of runs record 025 ran beside it. The largest single process held 9.4 GB. The sum of the resident memory of the run's processes, sampled every 10 s, peaked at 21.4 GB. Two whole runs side by side would need about 43 GB of the machine's 47 GB, which leaves too little for the tools' own peaks, so ``make signoff`` keeps one whole run at a time by default. A whole run of A at ``-j 12`` without ``--record`` (``--out build/signoff/a_measure``), alone on the machine from 08:38, passed every check that it had finished after 87 minutes, ir, drc, mutants, power and slack among them, and its summed resident memory peaked at 22.1 GB. It was stopped before its verdict, so it is no sign-off. B and the fast grade were not measured. Their designs have the same cell count within 2%.
