@@ -76,11 +76,14 @@ function:
 SIGNOFF_FLAGS ?=
 
 # The sign-off runs go in groups, one group after another, and the runs of a
-# group side by side. SIGNOFF_GROUPS="a,b fast,compact" runs A beside B, then
-# the fast grade beside the compact derivative. The default is one run at a
-# time, since the peak memory of a whole run has not been measured. Side by
-# side, each run needs a share of the cores (SIGNOFF_JOBS).
-SIGNOFF_GROUPS ?= a b fast compact
+# group side by side. The default runs A beside B, then the fast grade beside
+# the compact derivative; SIGNOFF_GROUPS="a b fast compact" runs one at a time.
+# A whole run's processes summed at most 22.1 GB of resident memory (A at 12
+# jobs, the compact derivative 21.4 GB at 10), and used about 5 cores on
+# average, so two fit the machine's 47 GB and 15 cores, and three would not.
+# Each run of a pair takes WHOLE_JOBS checks at a time.
+SIGNOFF_GROUPS ?= a,b fast,compact
+WHOLE_JOBS ?= 7
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 comma := ,
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
@@ -106,7 +109,7 @@ signoff: final final-b synth-b final-fast final-compact
 			rm -f $(SIGNOFF_LOGS)/$$run.status; \
 			echo "start signoff run $${config[$$run]}, log in $(SIGNOFF_LOGS)/$$run.log"; \
 			{ start=$$(date +%s); \
-			  signoff run $${config[$$run]} -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$run.log 2>&1; \
+			  signoff run $${config[$$run]} -j $(WHOLE_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$run.log 2>&1; \
 			  status=$$?; \
 			  echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$$run.status; } & \
 		done; \
