@@ -266,3 +266,13 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      -
      -
      -
+   * - `026 <026_release_1_2.rst>`_
+     - 9988447, clean clone
+     - release 1.2: make signoff --release, all four levels PASS, 0 of 9 steps failed, 17,797 s
+     - not a layout run; sign-off (+73.1 / +73.1 / +37.4 / +53.1) for A / B / fast / compact
+     - (0)
+     - (+7.6 / +7.5 / +9.0 / +13.3)
+     - 0
+     - 0
+     - as runs 011, 018 and 024
+     - as runs 011, 018 and 024
