@@ -14,6 +14,7 @@ BUILD ?= build
 -include eco/eco.mk
 -include flow/fast.mk
 -include flow/compact.mk
+-include flow/lp.mk
 -include tools/respin.mk
 -include scripts/xor.mk
 
@@ -22,7 +23,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: help test function signoff
 help:
-	@echo "targets: test function function-b function-fast function-compact bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor rtl-fast synth-fast final-fast equivalence-fast early-fast synth-compact final-compact equivalence-compact early-compact views early checks checks-b checks-fast checks-compact check-floorplan signoff"
+	@echo "targets: test function function-b function-fast function-compact function-lp bench model synth floorplan place cts route final rtl-b final-b equivalence-b xor rtl-fast synth-fast final-fast equivalence-fast early-fast synth-compact final-compact equivalence-compact early-compact rtl-lp synth-lp final-lp equivalence-lp early-lp views early checks checks-b checks-fast checks-compact checks-lp check-floorplan signoff"
 
 # CI STEPS
 # Chains run side by side, each one step after another: A's function checks,
@@ -34,7 +35,10 @@ help:
 # sums as they stand. Two chains then never rewrite the copy at once.
 # The fast grade's flow is a fourth chain, with its equivalence check, early
 # sign-off and floorplan check. The compact derivative's flow is a fifth, with
-# the same three checks.
+# the same three checks. The low-power derivative has RTL of its own, so it
+# adds its function checks with the count of macro clock edges, and its flow
+# with the same three checks. Its RTL copy is built once before the chains
+# too.
 # The flow keeps its pinned 8 threads, and the fast grade and the compact
 # derivative their 4. Each function step runs its bench, coverage and mutant
 # checks side by side, and its mutant run takes 7 jobs for the mutant
@@ -43,11 +47,14 @@ help:
 CI_SIGNOFF_JOBS ?= 7
 test:
 	scripts/ci_steps.sh SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) --first rtl-b --old-file $(B_DIR)/rtl.sums \
+		--first rtl-lp --old-file $(LP_DIR)/rtl.sums \
 		-- function \
 		-- function-b \
+		-- function-lp macro_clocks macro_clocks-selftest \
 		-- flow-ci equivalence early check-floorplan final equivalence-b xor \
 		-- flow-ci-fast equivalence-fast early-fast check-floorplan-fast \
-		-- flow-ci-compact equivalence-compact early-compact check-floorplan-compact
+		-- flow-ci-compact equivalence-compact early-compact check-floorplan-compact \
+		-- flow-ci-lp equivalence-lp early-lp check-floorplan-lp
 
 # FUNCTION CHECKS
 # The bench, coverage and mutant checks each build the locked bench, about 25
@@ -69,41 +76,43 @@ function:
 	$(call function_runs,$(SIGNOFF_CONFIG),$(BUILD)/signoff/function)
 
 # WHOLE SIGN-OFF
-# Both steppings, the fast grade and the compact derivative, then the own
-# checks of each layout and the XOR of A's and B's base layers. Every step runs
+# Both steppings, the fast grade, the compact and the low-power derivatives,
+# then the own checks of each layout and the XOR of A's and B's base layers. Every step runs
 # even when one before it fails, and the target fails if any did. make signoff
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 
 # The sign-off runs go in groups, one group after another, and the runs of a
 # group side by side. The default runs A beside B, then the fast grade beside
-# the compact derivative; SIGNOFF_GROUPS="a b fast compact" runs one at a time.
+# the compact derivative, then the low-power derivative alone;
+# SIGNOFF_GROUPS="a b fast compact lp" runs one at a time.
 # A whole run's processes summed at most 22.1 GB of resident memory (A at 12
 # jobs, the compact derivative 21.4 GB at 10), and used about 5 cores on
 # average, so two fit the machine's 47 GB and 15 cores, and three would not.
 # Each run of a pair takes WHOLE_JOBS checks at a time.
-SIGNOFF_GROUPS ?= a,b fast,compact
+SIGNOFF_GROUPS ?= a,b fast,compact lp
 WHOLE_JOBS ?= 7
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 comma := ,
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff_runs = $(subst $(comma), ,$(SIGNOFF_GROUPS))
-ifneq ($(words $(signoff_runs)) $(sort $(signoff_runs)),4 a b compact fast)
-$(error SIGNOFF_GROUPS must name a, b, fast and compact once each)
+ifneq ($(words $(signoff_runs)) $(sort $(signoff_runs)),5 a b compact fast lp)
+$(error SIGNOFF_GROUPS must name a, b, fast, compact and lp once each)
 endif
 endif
 
-# B's, the fast grade's and the compact derivative's sign-off read their
-# patched RTL and its synthesis as well as their layouts.
+# B's, the fast grade's and the derivatives' sign-off read their patched RTL
+# and its synthesis as well as their layouts.
 signoff: SIGNOFF_STARTED := $(shell date +%s)
-signoff: final final-b synth-b final-fast final-compact
+signoff: final final-b synth-b final-fast final-compact final-lp
 	$(MAKE) --no-print-directory views STEPPING=b
 	$(MAKE) --no-print-directory views STEPPING=fast
 	$(MAKE) --no-print-directory views STEPPING=compact
+	$(MAKE) --no-print-directory views STEPPING=lp
 	@mkdir -p $(SIGNOFF_LOGS); \
 	failed=0; \
 	declare -A config=([a]=$(SIGNOFF_CONFIG) [b]=$(SIGNOFF_CONFIG_B) [fast]=$(SIGNOFF_CONFIG_FAST) \
-		[compact]=$(SIGNOFF_CONFIG_COMPACT)); \
+		[compact]=$(SIGNOFF_CONFIG_COMPACT) [lp]=$(SIGNOFF_CONFIG_LP)); \
 	for group in $(SIGNOFF_GROUPS); do \
 		for run in $${group//,/ }; do \
 			rm -f $(SIGNOFF_LOGS)/$$run.status; \
@@ -121,11 +130,11 @@ signoff: final final-b synth-b final-fast final-compact
 			[ "$$status" = 0 ] || failed=$$((failed + 1)); \
 		done; \
 	done; \
-	for check in checks checks-b checks-fast checks-compact xor; do \
+	for check in checks checks-b checks-fast checks-compact checks-lp xor; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$check && status=0 || { status=$$?; failed=$$((failed + 1)); }; \
 		echo "make $$check: exit $$status, $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "signoff: $$failed of 9 steps failed (A, B, fast grade and compact sign-off $(SIGNOFF_FLAGS), own checks of the four layouts, base-layer XOR)"; \
+	echo "signoff: $$failed of 11 steps failed (A, B, fast grade, compact and low-power sign-off $(SIGNOFF_FLAGS), own checks of the five layouts, base-layer XOR)"; \
 	echo "signoff: $$(( $$(date +%s) - $(SIGNOFF_STARTED) )) s in all"; \
 	[ $$failed -eq 0 ]

@@ -7,11 +7,24 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The SRAMs leave the tree while it is built, because the builder would give
 # them a macro tree of their own, clocked well apart from their registers. Each
-# comes back on the register tree afterwards.
+# comes back on the register tree afterwards. A gate that clocks only macros
+# leaves the tree in their place and comes back the same way.
+proc clock_pin {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return [$inst findITerm clk]
+    }
+    return [$inst findITerm CLK]
+}
+
 set macro_roots {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
+    set gate [macro_gate [[$inst findITerm clk] getNet]]
+    if {$gate ne ""} {
+        if {[dict exists $macro_roots $gate]} continue
+        set inst $gate
+    }
+    set pin [clock_pin $inst]
     dict set macro_roots $inst [$pin getNet]
     $pin disconnect
 }
@@ -60,7 +73,7 @@ proc tree_leaves {root} {
 }
 
 foreach {inst root} $macro_roots {
-    lassign [centre [$inst findITerm clk]] pin_x pin_y
+    lassign [centre [clock_pin $inst]] pin_x pin_y
     set best ""
     set best_distance inf
     foreach leaf [tree_leaves $root] {
@@ -77,6 +90,14 @@ foreach {inst root} $macro_roots {
         error "cts: no register leaf below [$root getName] for [$inst getName]"
     }
     set parent [[single_input $best] getNet]
+
+    # A macro gate takes the leaf driver's own input and stands in for a leaf
+    # buffer, so that its macros are clocked with the registers around them.
+    if {![[$inst getMaster] isBlock]} {
+        $inst swapMaster [[ord::get_db] findMaster $::macro_gate_cell]
+        [clock_pin $inst] connect $parent
+        continue
+    }
     set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_clock"
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -87,8 +108,32 @@ foreach {inst root} $macro_roots {
             $iterm connect $net
         }
     }
-    [$inst findITerm clk] connect $net
+    [clock_pin $inst] connect $net
     $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# A gate that clocks several macros drives them through one buffer beside it,
+# which keeps the slew at their pins low.
+foreach {inst root} $macro_roots {
+    if {[[$inst getMaster] isBlock]} continue
+    set pins [gated_macro_pins $inst]
+    if {[llength $pins] < 2} continue
+    set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_macros"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_gate_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [single_input $buffer] connect [[$inst findITerm GCLK] getNet]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            $iterm connect $net
+        }
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
 }
 global_connect

@@ -4,6 +4,31 @@ source $::env(FLOW_DIR)/spares.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
+# MACRO CLOCK GATES
+# A gate that clocks only macros stands at the middle of their clock pins and
+# holds there through global placement, so that its gated net stays short and
+# its enable logic gathers beside it.
+set macro_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins [gated_macro_pins $inst]
+    if {![llength $pins] || [macro_gate [[$inst findITerm GCLK] getNet]] eq ""} continue
+    # Each pin pulls the gate off its macro's edge into the channel.
+    set master [$inst getMaster]
+    set step [expr {[$master getWidth] / 2 + 500}]
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [centre $pin] pin_x pin_y
+        lassign [centre [$pin getInst]] macro_x
+        incr x [expr {$pin_x > $macro_x ? $pin_x + $step : $pin_x - $step}]
+        incr y $pin_y
+    }
+    $inst setLocation [expr {$x / [llength $pins] - [$master getWidth] / 2}] [expr {$y / [llength $pins] - [$master getHeight] / 2}]
+    $inst setPlacementStatus FIRM
+    lappend macro_gates $inst
+}
+
 # GLOBAL PLACEMENT
 # The channels need room for the crossbar and way-select buses, so the target
 # density stays near the L's utilization.
@@ -21,7 +46,7 @@ foreach inst $spares {
     $inst setPlacementStatus FIRM
 }
 global_placement -incremental -timing_driven -routability_driven -density 0.65 -random_seed 1
-foreach inst $spares {
+foreach inst [concat $spares $macro_gates] {
     $inst setPlacementStatus PLACED
 }
 

@@ -74,8 +74,10 @@ set ::walk_pin_pitch 0.48
 set ::apb_pin_pitch 0.384
 set ::scan_pin_offset 35.52
 set ::credit_pin_depth 4.32
-if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
-    source $::env(LEVEL_SETTINGS)
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    foreach settings $::env(LEVEL_SETTINGS) {
+        source $settings
+    }
 }
 
 # SAVE A STAGE
@@ -199,4 +201,35 @@ proc report_stage_timing {stage reports} {
     }
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_setup_paths.txt
     report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $reports/${stage}_hold_paths.txt
+}
+
+# MACRO CLOCK GATES
+# The clock gate that drives a macro clock net and nothing but macros, else
+# an empty string.
+proc macro_gate {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+            return ""
+        }
+    }
+    return $gate
+}
+
+# The macros' clock pins that a macro gate drives.
+proc gated_macro_pins {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
 }

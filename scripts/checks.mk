@@ -32,14 +32,14 @@ checks:
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
 	[ $$failed -eq 0 ]
 
-# The own checks of another level: its make variables, then its name in the
-# tally line.
+# The own checks of another level: its make variables, its name in the tally
+# line, and any checks of its own.
 define level_checks
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(3); do \
 		$(MAKE) --no-print-directory $$check $(1) || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks of $(2) failed"; \
+	echo "$$failed of $(words $(OWN_CHECKS) $(3)) own checks of $(2) failed"; \
 	[ $$failed -eq 0 ]
 endef
 
