@@ -318,3 +318,116 @@ What is not checked
 * ``scan_out`` is not checked in the four-state run, because the chains only exist in the layout and their flops hold no reset value.
 * The shift simulation has no delays. Hold margins of the chains and the lockup latches rest on the sign-off timing of the shift mode.
 * The clock tree is extracted with one RC rules file for both corners. The SRAM Liberty is typical-only, so macro clock arrivals at the fast corner are estimates.
+
+Macro clock edges
+-----------------
+
+The macro Liberty charges 1.345 pJ on every edge at a macro's clock pin, whether the macro is enabled or not. The low-power derivative (``pigfish_vtu_lp``) therefore gives each of its 34 macro clock pins a gate of its own, so that a macro is clocked only when it is read or written. ``make macro_clocks`` holds the low-power RTL copy (``build/lowpower/rtl``, written by ``make rtl-lp``) to the exact number of edges that each pin may take. It is not one of the five checks of ``make checks``. ``make checks-lp`` runs it after the five, and CI runs it with its fault run beside the low-power function checks. The log goes to ``build/checks/macro_clocks/``.
+
+The testbench (``scripts/macro_clocks_tb.sv``) drives the unit through its ports, with its own APB, context, request, translation and L2 drivers. Its L2 model answers from nested guest and host tables of 4 KiB pages, built with the reference package (``tb/vtu_ref_pkg.sv``). It counts the rising edges at the clock pin of every macro and runs one scenario at a time, each from an idle unit and closed by 30 idle cycles. The expected counts come from the scenario alone, by the rules below, and are never read from the gate enables. The bank is page bits 1:0, the set page bits 8:2, and the way is the one that the replacement rule gives (*Pigfish-VTU interface*, Replacement), which the testbench follows in a reference copy of the TLB sets. Every macro must take exactly the sum of the counts of its scenario's events, and any other edge fails.
+
+.. list-table:: Edges per macro
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - event
+     - each tag macro
+     - each data macro
+     - each cache macro
+   * - lookup in GEN of bank b
+     - 1 in bank b
+     - 1 on the hit way of bank b, none on a miss
+     - 0
+   * - TLB fill in bank b (FILL_READ and FILL_WRITE)
+     - 2 in bank b
+     - 1 in bank b
+     - 0
+   * - clearing sweep after ``rst_n``
+     - 128
+     - 0
+     - 64
+   * - invalidation sweep of kind 0 (all)
+     - 256
+     - 0
+     - 64
+   * - invalidation sweep of kind 1 (VMID)
+     - 256
+     - 0
+     - 128
+   * - invalidation sweep of kind 2, 3 or 4
+     - 256
+     - 0
+     - 0
+   * - cache lookup
+     - 0
+     - 0
+     - 1
+   * - cache fill (accept read, second read, write)
+     - 0
+     - 0
+     - 3
+   * - idle cycle
+     - 0
+     - 0
+     - 0
+
+A fill writes one data macro but clocks all four of its bank, because the way is chosen in the cycle of the write.
+
+.. list-table:: Scenarios
+   :header-rows: 1
+   :widths: 18 82
+
+   * - scenario
+     - what runs, and the window counted
+   * - ``clear_sweep``
+     - both resets, counted from the first rising edge after the synchronizer has released the core reset until the 16 initial credits are back
+   * - ``idle_after_reset``
+     - 200 cycles without input, after the context load and a ``CTRL`` write
+   * - ``miss_lookup``
+     - a one-page op on page 0x24656 (bank 2, set 21), which misses, up to the walk's first L2 read
+   * - ``miss_fill``
+     - the same op from the first L2 read on, with the walk and the fill into way 0
+   * - ``miss_cache``
+     - the cache macros over the same op, with 1 edge per lookup and 3 per fill up to the walk's last L2 response and none after it
+   * - ``hit``
+     - the same page again, which hits in way 0
+   * - ``miss_group``
+     - a four-page op with a stride of 4096, one page in each bank and each a miss, TLB macros only
+   * - ``hit_group``
+     - the same op again, which hits in way 0 of banks 0, 1 and 3 and in way 1 of bank 2, whose set already held the first page
+   * - ``idle_after_hits``
+     - 200 cycles without input
+   * - ``inv_addr``, ``inv_asid_addr``, ``inv_asid``, ``inv_vmid``, ``inv_all``
+     - one invalidation of each kind, from its transfer until ``req_ready`` is back
+
+The walk of a page looks up the partial-walk cache once for each guest table page, and fills it for each page whose host walk it reads from the L2. After the clear the cache is empty, so the miss makes 4 lookups and 4 fills, 16 edges on each cache macro. The testbench derives both numbers from the reference walk and the reads that the L2 saw. The hit scenarios must make no L2 read, every page must come back with the reference walk's host page, and the ``HITS``, ``MISSES`` and ``WALKS`` counters must rise by what the scenario gives, so that no count rests on a hit that was a miss.
+
+Each scenario prints ``macro_clocks: PASS name``, or ``macro_clocks: FAIL name: macro X expected N got M`` for each macro with a wrong count. The run ends with ``CHECK macro_clocks PASS|FAIL (rtl_lp) passed/scenarios`` and then the usual result line. A watchdog ends the run with a FAIL line after 50 us of simulated time. The simulation takes under a second, and the testbench also builds and passes in Verilator 5 (``--binary --timing``).
+
+``make macro_clocks-selftest`` copies the low-power RTL to ``build/checks/selftest/open_data_gate/`` and holds open the gate of the data macro of way 1 in bank 2. The check must fail and name that macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - RTL
+     - result
+     - failures
+   * - low-power copy
+     - PASS 14/14
+     - none
+   * - one data gate held open
+     - FAIL 1/14
+     - every scenario but ``miss_cache`` names ``g_bank[2].u_bank.g_way[1].u_data``, with 200 edges in 200 idle cycles
+   * - B copy, released gating
+     - FAIL 0/14
+     - data macros take the tag macros' edges, the bank gates stay open for CMP, MRG and the pseudo-LRU update, and the cache macros run on the free clock
+
+``make macro_activity`` counts the same edges over the workload run of the locked testbench and sorts them by what each bank or the cache was doing. ``MACRO_ACTIVITY_RTL`` picks the RTL copy. It reports figures and checks nothing.
+
+What the check does not cover:
+
+* Only the scenarios above are counted. Lookups in the same cycle as a fill or a sweep, parked groups, fill-return beats, suppressed fills, ``PWC_MISS``, resets in mid-traffic and the cache edges of concurrent walks are not.
+* It runs on the RTL with the behavioural clock gate model. A gate that synthesis merges or clones, or a clock tree that bypasses a gate, is not seen, and neither are glitches on a gated clock.
+* Scan shift, in which every gate is open, is not run.
+* The address, enable and data at each edge are not compared. The testbench checks only the translations of its own ops.
