@@ -86,3 +86,54 @@ clock_tree:
 clock_tree-selftest:
 	@python3 scripts/selftest_edit.py unclock $(LAYOUT_DEF) $(SELFTEST_BUILD)/unclocked.def --port disp_credit_valid
 	@$(call clock_tree_corner,--fails clock_tree "have no clock",$(SELFTEST_BUILD)/unclocked.def,slow,$(SLOW_LIBS))
+
+# MACRO CLOCK ACTIVITY
+# The bench's workload run with the edges on all 34 macro clock pins counted
+# and sorted by what each bank or the cache was doing. MACRO_ACTIVITY_RTL is
+# the RTL copy, the low-power one unless set ('$(B_RTL_FILES)' gives the
+# released gating), and the log takes the name of its folder.
+MACRO_ACTIVITY_RTL ?= $(LP_RTL_FILES)
+MACRO_ACTIVITY_LOG = $(BUILD)/macro_activity/$(notdir $(patsubst %/rtl/,%,$(dir $(firstword $(MACRO_ACTIVITY_RTL))))).log
+
+.PHONY: macro_activity macro_clocks macro_clocks-selftest
+
+macro_activity: THREADS = 4
+macro_activity: rtl-b rtl-lp
+	@mkdir -p $(dir $(MACRO_ACTIVITY_LOG))
+	@$(SIM) $(MACRO_MODELS) tests/models/icg_asap7.sv $(MACRO_ACTIVITY_RTL) tb/vtu_ref_pkg.sv tb/pigfish_vtu_tb.sv \
+		scripts/macro_activity_tb.sv --top macro_activity_tb +test=workload +stepping=b +period_ns=0.9 \
+		> $(MACRO_ACTIVITY_LOG) 2>&1; \
+	status=$$?; \
+	sed -n '/^ACTIVITY /,$$p' $(MACRO_ACTIVITY_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(MACRO_ACTIVITY_LOG) || ! grep -q "^  all " $(MACRO_ACTIVITY_LOG); then \
+		tail -n 20 $(MACRO_ACTIVITY_LOG); \
+		echo "macro_activity: the workload run failed or gave no table (exit $$status), see $(MACRO_ACTIVITY_LOG)"; \
+		exit 1; \
+	fi
+
+# MACRO CLOCK EDGES
+# Directed scenarios on the low-power RTL copy, each held to the exact edge
+# count of every macro clock pin.
+MACRO_CLOCKS_RTL ?= $(LP_RTL_FILES)
+MACRO_CLOCKS_STAGE ?= rtl_lp
+MACRO_CLOCKS_BUILD = $(CHECKS_BUILD)/macro_clocks
+
+macro_clocks macro_clocks-selftest: THREADS = 4
+macro_clocks: rtl-lp
+	@$(RUN_CHECK) macro_clocks $(MACRO_CLOCKS_BUILD)/$(MACRO_CLOCKS_STAGE).log \
+		$(SIM) $(MACRO_MODELS) tests/models/icg_asap7.sv $(MACRO_CLOCKS_RTL) tb/vtu_ref_pkg.sv scripts/macro_clocks_tb.sv \
+		--top macro_clocks_tb +stage=$(MACRO_CLOCKS_STAGE)
+
+# The gate of one data macro (bank 2, way 1) held open in a copy of the
+# low-power RTL, so that macro takes an edge in every cycle.
+MACRO_CLOCKS_FAULT = $(SELFTEST_BUILD)/open_data_gate
+
+macro_clocks-selftest: rtl-lp
+	@rm -rf $(MACRO_CLOCKS_FAULT) && mkdir -p $(MACRO_CLOCKS_FAULT)
+	@cp $(LP_RTL_FILES) $(MACRO_CLOCKS_FAULT)/
+	@sed -i 's/(data_clock_enable),/(data_clock_enable || (BANK == 2 \&\& w == 1)),/' $(MACRO_CLOCKS_FAULT)/vtu_tlb_bank.sv
+	@grep -q 'data_clock_enable || (BANK == 2 && w == 1)' $(MACRO_CLOCKS_FAULT)/vtu_tlb_bank.sv \
+		|| { echo "SELFTEST macro_clocks FAIL the data gate enable was not found in vtu_tlb_bank.sv"; exit 1; }
+	@$(RUN_CHECK) --fails macro_clocks "g_bank[2].u_bank.g_way[1].u_data" $(SELFTEST_BUILD)/macro_clocks.log \
+		$(MAKE) --no-print-directory macro_clocks MACRO_CLOCKS_STAGE=rtl_lp_open_gate \
+		MACRO_CLOCKS_RTL="$(patsubst $(LP_DIR)/rtl/%,$(MACRO_CLOCKS_FAULT)/%,$(LP_RTL_FILES))"
