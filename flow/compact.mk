@@ -25,6 +25,12 @@ synth-compact floorplan-compact place-compact cts-compact route-compact final-co
 layout-picture-compact: rtl-b
 	@$(MAKE) --no-print-directory layout-picture $(COMPACT_VARS) LAYOUT_PICTURE=doc/layout_compact.png
 
+# The floorplan picture of the placed compact layout.
+.PHONY: floorplan-picture-compact
+floorplan-picture-compact:
+	@$(MAKE) --no-print-directory floorplan-picture FLOW_BUILD=$(FLOW_COMPACT) FLOORPLAN_PICTURE=doc/floorplan_compact.png \
+		FLOORPLAN_TITLE=pigfish_vtu_compact
+
 early-compact: rtl-b
 	@$(MAKE) --no-print-directory early $(COMPACT_VARS) EARLY_OUT=$(BUILD)/signoff/early_compact
 

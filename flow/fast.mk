@@ -73,3 +73,9 @@ FLOW_SDC = $(FAST_SDC)
 SHIFT_SDC = $(FAST_SHIFT_SDC)
 LEVEL_SETTINGS = $(FAST_SETTINGS)
 endif
+
+# The floorplan picture of the placed fast grade.
+.PHONY: floorplan-picture-fast
+floorplan-picture-fast:
+	@$(MAKE) --no-print-directory floorplan-picture FLOW_BUILD=$(FLOW_FAST) FLOORPLAN_PICTURE=doc/floorplan_fast.png \
+		FLOORPLAN_TITLE=pigfish_vtu_fast

@@ -144,7 +144,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
-# HAND-OFF VIEWS: make views STEPPING=a|b|fast|compact
+# HAND-OFF VIEWS: make views STEPPING=a|b|fast|compact|lp
 # The views are cut from the routed layout as it stands. They never rebuild it,
 # except on the way to a whole sign-off, which compares A's views with the
 # committed ones.
@@ -177,7 +177,7 @@ signoff: final views
 # setting is private, so that it never reaches the flow's own stages.
 views: private THREADS = $(VIEW_THREADS)
 views:
-	@case "$(STEPPING)" in a|b|fast|compact) ;; *) echo "views: STEPPING must be a, b, fast or compact"; exit 1;; esac
+	@case "$(STEPPING)" in a|b|fast|compact|lp) ;; *) echo "views: STEPPING must be a, b, fast, compact or lp"; exit 1;; esac
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 		test -f $(VIEWS_SOURCE)/$$file || { echo "views: no $(VIEWS_SOURCE)/$$file"; exit 1; }; \
 	done
@@ -207,6 +207,10 @@ endif
 # and M9 straps, where the chip connects.
 ifeq ($(STEPPING),fast)
 	python3 scripts/check_views.py lef --supply-layers M8,M9 $(VIEWS_REFERENCE_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
+endif
+# The low-power derivative takes the compact derivative's slot, pins and grid.
+ifeq ($(STEPPING),lp)
+	python3 scripts/check_views.py lef views/compact/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).lef
 endif
 	python3 scripts/views_manifest.py --target "make views STEPPING=$(STEPPING)" \
 		$(VIEWS_DIR) $(addprefix $(VIEWS_DIR)/,$(SMALL_VIEWS) $(DESIGN_TOP).v $(DESIGN_TOP).def \
@@ -352,3 +356,22 @@ LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: $(FLOW_BUILD)/final.odb
 	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_FILE=$(abspath $(LAYOUT_PICTURE)) IMAGE_WIDTH=800 IMAGE_NO_GRID=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/layout_picture.log 2>&1
+
+# The README's floorplan pictures, one for each level, are drawn from the
+# placed DEF as it stands. Placement takes long, so the rule never remakes it.
+FLOORPLAN_PICTURE ?= doc/floorplan_a.png
+FLOORPLAN_TITLE ?= pigfish_vtu A and B
+FLOORPLAN_PICTURE_DIR = $(BUILD)/floorplan_picture
+FLOORPLAN_PICTURE_FILE = $(abspath $(FLOORPLAN_PICTURE_DIR))/$(notdir $(FLOORPLAN_PICTURE))
+FLOORPLAN_PICTURE_LOG = $(FLOORPLAN_PICTURE_DIR)/$(basename $(notdir $(FLOORPLAN_PICTURE))).log
+
+.PHONY: floorplan-picture
+floorplan-picture:
+	@test -f $(FLOW_BUILD)/place.def || { echo "floorplan-picture: no $(FLOW_BUILD)/place.def, the level is not placed" >&2; exit 1; }
+	@mkdir -p $(FLOORPLAN_PICTURE_DIR)
+	@echo "floorplan-picture: log in $(FLOORPLAN_PICTURE_LOG)"
+	@FLOORPLAN_DEF=$(FLOW_BUILD)/place.def FLOORPLAN_PICTURE=$(FLOORPLAN_PICTURE_FILE) FLOORPLAN_TITLE="$(FLOORPLAN_TITLE)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/floorplan_picture.tcl > $(FLOORPLAN_PICTURE_LOG) 2>&1 || \
+		{ tail -20 $(FLOORPLAN_PICTURE_LOG); exit 1; }
+	cp $(FLOORPLAN_PICTURE_FILE) $(FLOORPLAN_PICTURE)
+	@echo "floorplan-picture: $(FLOORPLAN_PICTURE) from $(FLOW_BUILD)/place.def, sha256 $$(sha256sum < $(FLOW_BUILD)/place.def | cut -d' ' -f1)"
