@@ -92,10 +92,17 @@ foreach {inst root} $macro_roots {
     set parent [[single_input $best] getNet]
 
     # A macro gate takes the leaf driver's own input and stands in for a leaf
-    # buffer, so that its macros are clocked with the registers around them.
+    # buffer, so that its macros are clocked with the registers around them. A
+    # gate that clocks several macros drives them through buffers, one stage
+    # more, so it takes its clock one level further up.
     if {![[$inst getMaster] isBlock]} {
         $inst swapMaster [[ord::get_db] findMaster $::macro_gate_cell]
-        [clock_pin $inst] connect $parent
+        set source $parent
+        set driver [net_driver $parent]
+        if {[llength [gated_macro_pins $inst]] > 1 && $driver ne "NULL" && [single_input [$driver getInst]] ne "NULL"} {
+            set source [[single_input [$driver getInst]] getNet]
+        }
+        [clock_pin $inst] connect $source
         continue
     }
     set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_clock"
@@ -113,28 +120,30 @@ foreach {inst root} $macro_roots {
     $buffer setPlacementStatus PLACED
 }
 
-# A gate that clocks several macros drives them through one buffer beside it,
-# which keeps the slew at their pins low.
+# A gate that clocks several macros drives each of them through a buffer at
+# its clock pin, which keeps the slew at the pins low along a 65 um column.
 foreach {inst root} $macro_roots {
     if {[[$inst getMaster] isBlock]} continue
     set pins [gated_macro_pins $inst]
     if {[llength $pins] < 2} continue
-    set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_macros"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_gate_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [single_input $buffer] connect [[$inst findITerm GCLK] getNet]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            $iterm connect $net
-        }
-    }
+    set gated [[$inst findITerm GCLK] getNet]
     foreach pin $pins {
+        set name "[string map {\\ "" . _ \[ _ \] _} [[$pin getInst] getName]]_clock"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_gate_buffer] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [single_input $buffer] connect $gated
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                $iterm connect $net
+            }
+        }
         $pin disconnect
         $pin connect $net
+        lassign [centre $pin] pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
     }
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
