@@ -54,7 +54,7 @@ test:
 		-- flow-ci equivalence early check-floorplan final equivalence-b xor \
 		-- flow-ci-fast equivalence-fast early-fast check-floorplan-fast \
 		-- flow-ci-compact equivalence-compact early-compact check-floorplan-compact \
-		-- flow-ci-lp equivalence-lp early-lp check-floorplan-lp
+		-- flow-ci-lp equivalence-lp early-lp check-floorplan-lp check-floorplan-gate-fault-lp
 
 # FUNCTION CHECKS
 # The bench, coverage and mutant checks each build the locked bench, about 25

@@ -322,6 +322,18 @@ check-floorplan-fault check-floorplan-fault-def:
 	done
 	@echo "check-floorplan fails on all seven faults"
 
+# On a level with macro clock gates, the check must fail on a data macro's
+# gate moved 20 um away from the macro's clock pin.
+.PHONY: check-floorplan-gate-fault
+check-floorplan-gate-fault: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FAULTS)
+	awk '!moved && $$2 ~ /u_data_gate[.]u_icg$$/ && $$5 == "PLACED" { $$7 += 20000; moved = 1 } 1' \
+		$(FLOW_BUILD)/place.def > $(FAULTS)/moved_gate.def
+	@if CHECK_DEF=$(FAULTS)/moved_gate.def $(CHECK_FLOORPLAN) > $(FAULTS)/moved_gate.log 2>&1; then \
+		echo "check-floorplan passed the moved_gate fault"; exit 1; fi
+	@grep "^FAIL macro clock gates" $(FAULTS)/moved_gate.log || { echo "check-floorplan failed moved_gate, but not on macro clock gates"; exit 1; }
+	@echo "check-floorplan fails on a macro gate moved off its pin"
+
 # The check of the routed design must fail on a bad input: a constraint that
 # names no port, a period cut to 600 ps, and a net without wires. Each must
 # fail its own item.

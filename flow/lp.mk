@@ -17,7 +17,7 @@ LP_VARS = THREADS=$(LP_THREADS) FLOW_BUILD=$(FLOW_LP) RTL_FILES="$(LP_RTL_FILES)
 	LEVEL_SETTINGS="$(LP_SETTINGS)" SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_LP)
 
 .PHONY: rtl-lp function-lp synth-lp floorplan-lp place-lp cts-lp route-lp final-lp \
-	flow-ci-lp equivalence-lp early-lp check-floorplan-lp image-lp layout-picture-lp
+	flow-ci-lp equivalence-lp early-lp check-floorplan-lp check-floorplan-gate-fault-lp image-lp layout-picture-lp
 
 $(LP_DIR)/rtl.sums: flow-force
 	$(call input_sums,$(FROZEN_RTL_FILES) $(LP_PATCHES),)
@@ -40,7 +40,8 @@ rtl-lp: $(LP_RTL_FILES)
 function-lp: rtl-lp
 	$(call function_runs,$(SIGNOFF_CONFIG_LP),$(BUILD)/signoff/function_lp)
 
-synth-lp floorplan-lp place-lp cts-lp route-lp final-lp flow-ci-lp equivalence-lp check-floorplan-lp image-lp: rtl-lp
+synth-lp floorplan-lp place-lp cts-lp route-lp final-lp flow-ci-lp equivalence-lp check-floorplan-lp check-floorplan-gate-fault-lp \
+	image-lp: rtl-lp
 	@$(MAKE) --no-print-directory $(@:-lp=) $(LP_VARS)
 
 # The plan's picture of the routed low-power layout.

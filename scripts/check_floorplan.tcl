@@ -60,10 +60,12 @@ set released_lef views/a/pigfish_vtu.lef
 
 # LEVEL SETTINGS
 # A level that fixes its outline gives it as ::outline.
-set settings_file [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : ""}]
-if {$settings_file ne "" && [catch {source $settings_file} message]} {
-    verdict "read $settings_file" [list $message]
-    finish
+set settings_files [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : ""}]
+foreach settings_file $settings_files {
+    if {[catch {source $settings_file} message]} {
+        verdict "read $settings_file" [list $message]
+        finish
+    }
 }
 set fixed_outline [expr {[info exists ::outline] ? $::outline : ""}]
 set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : ""}]
@@ -862,5 +864,46 @@ if {$far > 5} {
     lappend misses "and [expr {$far - 5}] more row sites out of reach"
 }
 verdict "spares: share and reach" $misses [format "(%d groups, %.2f%% of the cell area)" [dict size $groups] $share]
+
+# MACRO CLOCK GATES
+# A gate whose clock net reaches only macro clock pins stands at the middle of
+# those pins, inside its channel, so that the gated clock stays short.
+set gate_reach 5.0
+set misses {}
+set gates 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins {}
+    set other 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        } else {
+            incr other
+        }
+    }
+    if {![llength $pins] || $other} continue
+    incr gates
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    }
+    set box [$inst getBBox]
+    set distance [um [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $gate_reach} {
+        lappend misses [format "%s stands %.1f um from the middle of its %d macro clock pins" [$inst getName] $distance [llength $pins]]
+    }
+}
+if {$gates} {
+    verdict "macro clock gates at their pins" $misses [format "(%d gates, farthest %.1f um)" $gates $farthest]
+} else {
+    verdict "macro clock gates at their pins" $misses "(none: every macro is clocked from the register tree)"
+}
 
 finish
