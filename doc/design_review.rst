@@ -271,3 +271,28 @@ The compact derivative's plan and limits were checked before its layout started,
      - medium
      - The rule is restated with its reason (*Pigfish-VTU plan*, Compact derivative), and the floorplan check changed with it and keeps its released verdicts. The output strip counts as 25 rows.
      - the floorplan check on the compact and released layouts (10 of 10 items passed on each), and its fault run, in which each of seven faults fails its own item on A's and the compact layout
+
+Low-power derivative
+--------------------
+
+The low-power derivative's plan and limits were checked before its RTL was written, against ordinary operation, the limits, mode changes and the budgets, and the two cases below were found and fixed in the plan. The same reading corrected the split of the 60 mW of SRAM power above the limits' fixed figure (about 4 mW of it is macro leakage, so the clock pins take about 56 mW in the released parts and about 31 mW in the derivative) and the CMP estimate (about 570 ps, since a tag gate drives its four clock pins through a buffer). It found sound the serial read's order against the fill gap, the pseudo-LRU update, fill-return beats and miss marks from the registered hit mask, the worst return path kept free of the macro read, reset and the clearing sweep, the B fill rule, scan shift, the fixed macro power of 106 mW and hold on the gated macro clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or answer
+     - covering test or run
+   * - P1
+     - The draft allowed a data stage of its own if MRG missed its time, at 6 cycles to the first translation. The released pipeline already takes 6 cycles when an op is accepted with one beat still queued after a one-cycle ``xlat_ready`` stall, since that beat stays ahead of the new op. With one more stage the op's first beat comes at cycle 7, and the locked testbench fails its bound of 6.
+     - high
+     - MRG closes within the five cycles. There is no extra stage, and time that MRG lacks is found in the placement of the crossbar against the data columns and in threshold choice.
+     - the locked testbench on the low-power RTL, with the cycle count of every run equal to B's and the first page at 5 cycles (``+test=stalls`` and ``+test=review`` at 6 under stalls); the sign-off bench and gatesim checks on its netlists
+   * - P2
+     - The draft opened only tag gates on an invalidation sweep. An invalidation by VMID or of all sweeps and clears the cache's two macros, which would then get no clock edge, so a later walk of that VMID would hit a stale guest-table entry and an op accepted after the invalidation would get a translation from before it.
+     - high
+     - An invalidation sweep opens every bank's tag gate and, for the kinds that name a VMID or all, the cache gate, and never a data gate. The cache gate's enable is the cache's own macro read or write enable.
+     - the locked testbench's invalidation runs (``+test=invalidate``, ``+test=random``) on the low-power RTL, and the macro clock edge check (*Pigfish-VTU own checks*, Macro clock edges), whose ``inv_vmid`` and ``inv_all`` scenarios count 128 and 64 cache edges
