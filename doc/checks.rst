@@ -38,6 +38,8 @@ Each check prints one line, ``CHECK name PASS|FAIL figure``, names the stage it 
 
 ``make checks-compact`` runs all five on the compact derivative (``pigfish_vtu_compact``). They read B's patched RTL copy, the compact synthesized netlist and its latest layouts in ``build/flow_compact/``, with A's constraints. Logs go to ``build/checks_compact/``, and every stage name in the result lines ends in ``_compact``.
 
+``make checks-lp`` runs all five on the low-power derivative (``pigfish_vtu_lp``), on its own RTL copy (``build/lowpower/rtl``), its synthesized netlist and its latest layouts in ``build/flow_lp/``, with A's constraints, and then the macro clock check below. Logs go to ``build/checks_lp/``, and every stage name in the result lines ends in ``_lp``.
+
 Four-state run after reset
 --------------------------
 
@@ -322,7 +324,7 @@ What is not checked
 Macro clock edges
 -----------------
 
-The macro Liberty charges 1.345 pJ on every edge at a macro's clock pin, whether the macro is enabled or not. The low-power derivative (``pigfish_vtu_lp``) therefore gives each of its 34 macro clock pins a gate of its own, so that a macro is clocked only when it is read or written. ``make macro_clocks`` holds the low-power RTL copy (``build/lowpower/rtl``, written by ``make rtl-lp``) to the exact number of edges that each pin may take. It is not one of the five checks of ``make checks``. ``make checks-lp`` runs it after the five, and CI runs it with its fault run beside the low-power function checks. The log goes to ``build/checks/macro_clocks/``.
+The macro Liberty charges 1.345 pJ on every edge at a macro's clock pin, whether the macro is enabled or not. The low-power derivative (``pigfish_vtu_lp``) therefore puts every macro clock pin behind one gate (one for a bank's four tag macros, one for each data macro and one for the two cache macros), so that a macro is clocked only when it is read or written. ``make macro_clocks`` holds the low-power RTL copy (``build/lowpower/rtl``, written by ``make rtl-lp``) to the exact number of edges that each pin may take. It is not one of the five checks of ``make checks``. ``make checks-lp`` runs it after the five, and CI runs it with its fault run beside the low-power function checks. The log goes to ``build/checks/macro_clocks/``.
 
 The testbench (``scripts/macro_clocks_tb.sv``) drives the unit through its ports, with its own APB, context, request, translation and L2 drivers. Its L2 model answers from nested guest and host tables of 4 KiB pages, built with the reference package (``tb/vtu_ref_pkg.sv``). It counts the rising edges at the clock pin of every macro and runs one scenario at a time, each from an idle unit and closed by 30 idle cycles. The expected counts come from the scenario alone, by the rules below, and are never read from the gate enables. The bank is page bits 1:0, the set page bits 8:2, and the way is the one that the replacement rule gives (*Pigfish-VTU interface*, Replacement), which the testbench follows in a reference copy of the TLB sets. Every macro must take exactly the sum of the counts of its scenario's events, and any other edge fails.
 

@@ -643,3 +643,180 @@ Limits, test and CI
 * The block keeps 1.65% of static drop per rail with the released macro power, so that the chip's share of 1.35% holds for every part.
 * The SLVT cap, the routing layers, the scan chains and the spare rules are the released ones. Run 022 holds 6.01% SLVT cells, 16 chains of 760 or 761 flops with 8 lockup latches, and 180 spare groups with 3.73% of the cell area. Run 024 holds 2.72% SLVT cells, 16 chains of 760 or 761 flops with 5 lockup latches, and 180 spare groups whose free cells make 3.44% of the final cell area by the spares check.
 * CI runs the compact flow through detailed routing with its equivalence check, early sign-off and floorplan check. ``make signoff`` adds the compact level, and its views go to ``views/compact`` with a manifest that a rebuild must match.
+
+Low-power derivative
+--------------------
+
+The low-power derivative (``pigfish_vtu_lp``) gives the chip power back with the B function, in the compact outline and at 1.11 GHz. In the released parts a bank's eight macros sit behind the bank gate, which stays open for GEN, CMP and MRG, so a hit stream clocks all 32 TLB macros in every cycle although only the hit way's data word is used, and the cache's two macros run on the free clock. The macro Liberty charges 1.345 pJ for every clock edge, whatever ``ce_in`` is, so a macro costs about 3 mW in every cycle in which its clock runs. In the derivative each data macro is read only after the tag compare has chosen it, and each macro's clock runs only when the macro is used.
+
+The derivative is a new base-layer build. Its RTL is B's patched copy with one more patch (``eco/lowpower.patch``) in a copy of its own, ``build/lowpower/rtl``, with its own design file, sign-off configuration, settings and build folder. The patch changes the TLB bank and the cache only. ``rtl/``, B's copy and the released design files are never written.
+
+Gates
+~~~~~
+
+Every macro clock pin is behind exactly one gate, fed from the clock tree and never chained behind another gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - gate
+     - clocks
+     - enable, for the next edge
+   * - ``u_bank.u_tag_gate`` (one a bank)
+     - the 4 tag macros
+     - any command of the bank in GEN (lookup, fill read and write, sweep read and write, clear)
+   * - ``u_bank.g_way[w].u_data_gate`` (4 a bank)
+     - data macro ``w``
+     - way ``w`` hits in CMP, or a fill write is in GEN
+   * - ``u_pwc.u_clock_gate``
+     - both cache macros
+     - the cache's own macro read or write enable
+   * - ``u_bank.u_clock_gate`` (one a bank)
+     - the bank's registers, no macro
+     - as in the released parts, including the synchronized reset
+
+The test enable of every gate is ``scan_en``, and the macro wrappers still force the macro enables off while it is high, so shift never reads or writes a macro.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+The pipeline keeps its five cycles. CMP reads and compares the four tag macros as before and registers the hit mask, the hit flag and the result valid. The hit way's data gate opens in CMP, so the data macro is read on the MRG edge, and its word goes through a way mux selected by the registered hit mask, the bank-to-lane crossbar and the permission check into the output queue. A miss reads no data macro. The counts, the last-page flags and the miss marks come from the registered hit mask and flag, so the released worst path (bank result register, return crossbar, group count adder, ``port_last``) does not take the macro read in.
+
+A fill keeps its two GEN slots. Its way is chosen from the tags that the fill read put on the macro outputs, in the cycle of the write, so a gate enable from that choice would add the gate's setup to the fill write path (about 813 ps in run 008). The fill write therefore opens all four data gates of its bank from the fill's command, which is known a cycle ahead, and writes one of them.
+
+The table gives each macro access of a bank around a fill gap: a lookup L1 that hits way ``w``, the fill gap that follows it, and a lookup L2 of the same set after the gap. An edge is listed in the cycle that ends with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 22 34
+
+   * - cycle
+     - GEN
+     - tag macros (edge)
+     - data macros (edge)
+     - other stages
+   * - n
+     - L1
+     - read, set of L1
+     - none
+     -
+   * - n+1
+     - fill read
+     - read, set of the fill
+     - way ``w`` read, set of L1
+     - L1 in CMP: compare, hit way ``w``
+   * - n+2
+     - fill write
+     - write of the chosen way, and of any way that holds the same page
+     - all four clocked, the chosen way written
+     - L1 in MRG: way ``w``'s word to the output queue; the fill read in CMP chooses the way
+   * - n+3
+     - L2
+     - read, set of L2
+     - none
+     -
+   * - n+4
+     - next
+     -
+     - the hit way read, set of L2
+     - L2 in CMP
+
+L1 reads its data at the end of n+1, before the fill writes at the end of n+2, so it pairs the old tags with the old data. L2 reads the tags written by the fill and then the new data. The fill read always lies between a lookup's data read and the fill's write, so no data macro reads and writes on one edge, and a single-port macro never sees both. An invalidation sweep starts only after a fill gap that has begun, and its read and write cycles clock only the tag macros, so a lookup whose data read falls in the sweep's first cycle uses a data macro that the sweep does not touch.
+
+The interface specification's timing is unchanged. The first translation still comes 5 cycles after acceptance, and every run of the locked bench takes the same number of cycles on the low-power RTL as on B's.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the compact derivative's outline, notch, pins, macro places and grid unchanged (``flow/settings_compact.tcl``), with its own settings read after them (``flow/settings_lp.tcl``). The floorplan check holds it to the compact limits, and the abstract is compared with the compact derivative's in ``make views STEPPING=lp``.
+
+* Before global placement, every gate whose clock net reaches only macro clock pins is placed at the middle of those pins, half a cell width and 0.5 um into the bank channel, and held there through both global placements. A data gate stands beside its macro's clock pin, a tag gate at the middle of its column's four pins and the cache gate in the middle of the cache channel. Their enable logic gathers beside them. The floorplan check holds each such gate within 5 um of the middle of its pins.
+* The clock tree stage takes each macro gate off the tree while the tree is built, as it does with the released parts' macros, and hangs it back on the register tree beside the nearest leaf. A data gate or the cache gate takes the leaf driver's own input, so the gate stands in for a leaf buffer, and it is sized to ``ICGx4`` because a macro clock pin loads 25 fF. A tag gate drives a ``BUFx8`` at each of its four clock pins, 65 um apart along the column, and takes its clock one level higher in the tree to make up for that stage.
+* The bank's register gate and its registers stay on the tree as in the released parts.
+
+Budgets
+~~~~~~~
+
+The paths that the derivative changes, on the layout of runs record 028 at SS with the extracted wires of the flow's final stage (``make layout-script`` with ``report_checks``; macro figures rest on the typical-only views and are estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 18 20
+
+   * - path
+     - plan's estimate
+     - data path and setup
+     - slack
+   * - CMP: tag macro clock to data, compare, hit way to a data gate's enable, gate setup; the gate's clock 69 ps ahead of the tag macro's
+     - about 570 ps
+     - 695 ps
+     - +135.7 ps
+   * - MRG: data macro clock to data, way mux, bank-to-lane crossbar, permission check, beat mux, port register setup; the macro's clock 78 ps after the register's
+     - about 580 ps
+     - 730 ps
+     - +75.6 ps
+   * - fill write: tag macro, compare, way choice, a data macro's enable and setup
+     - run 008: about 813 ps
+     - 827 ps
+     - +55.3 ps
+   * - return side to ``port_last`` from ``xlat_ready``
+     - 468 ps after the port budget
+     - 770 ps from the clock
+     - +71.9 ps
+   * - cache gate enable
+     -
+     - 638 ps
+     - +131.2 ps
+
+The worst setup path of the layout is ``u_splitter.req_ready`` at +46.3 ps, in the acceptance logic, and the fill write follows at +55.3 ps. Hold at FF is +12.6 ps by the flow, with the 15 ps repair margin of the compact derivative.
+
+Power
+~~~~~
+
+Sign-off's power check runs the workload of the locked testbench at 0.9 ns on the final netlist with its parasitics, and adds the limits' fixed macro power (3 mW for each 128x64 and 5 mW for each 64x256 macro, 106 mW in all). Leakage is at the check's typical corner. The compact derivative's split is in runs record 027. The macros' internal power is all on their clock pins (1.345 pJ on each edge, rising and falling), so it follows the edges that ``make macro_activity`` counts on the workload run.
+
+.. list-table:: Macro clock edges on the workload run (9,352 cycles in the project's simulator)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - activity
+     - released parts
+     - low-power derivative
+     - edges saved
+   * - lookups (tag and data macros)
+     - 141,312
+     - 88,064
+     - 53,248
+   * - TLB fills
+     - 4,096
+     - 3,072
+     - 1,024
+   * - gate held for CMP, MRG, pseudo-LRU or reset only
+     - 7,472
+     - 0
+     - 7,472
+   * - clearing sweep
+     - 4,224
+     - 2,176
+     - 2,048
+   * - cache, walks and idle
+     - 18,576
+     - 2,186
+     - 16,390
+   * - all, edges a cycle
+     - 18.79
+     - 10.21
+     - 8.57
+   * - macro clock pins, at 2.69 pJ an edge
+     - 56.2 mW
+     - 30.5 mW
+     - 25.6 mW
+
+Limits, test and CI
+~~~~~~~~~~~~~~~~~~~
+
+* The limits are the compact derivative's with one more goal, at most 175 mW on the workload, 8% below the released parts' 190.8 mW. Outline, notch, pins, grid, drop (1.65% per rail), hold (at least +6 ps at FF), the SLVT cap, the scan chains, the spares and the layers are the compact derivative's.
+* The locked testbench runs with B's run list on the derivative's RTL, netlists and coverage and mutants, as for every level. A gate enable that only costs power changes nothing at the ports, so sign-off's mutant check sets such a mutant aside (in the first draw, one that keeps the cache reading in every cycle). An own check (*Pigfish-VTU own checks*, Macro clock edges) counts every macro's clock edges for a lookup, a miss, a fill, the clearing sweep, each invalidation kind and idle cycles, and fails with one data gate held open.
+* The floorplan check holds each macro gate within 5 um of the middle of its clock pins, and fails on a data gate moved 20 um away.
+* CI runs the derivative's function checks with the macro clock check and its fault run, and its flow through detailed routing with the equivalence check, early sign-off, the floorplan check and the gate fault. ``make signoff`` adds the level, its views go to ``views/lp`` with a manifest that a rebuild must match, and ``make checks-lp`` runs the five own checks and the macro clock check.
