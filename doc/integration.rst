@@ -602,3 +602,207 @@ At the workload, sign-off puts the compact derivative at 190.8 mW at TT, the rel
      - 2.14%
 
 Both rails stay within the compact's limit of 1.65%. The block's figures hold each of its 23 M9 straps per rail at the supply over its whole length, as for the released part.
+
+Low-power derivative
+--------------------
+
+The low-power derivative (``pigfish_vtu_lp``) runs the B stepping's function at 1.11 GHz (``clk`` 900 ps) in the compact derivative's slot, and clocks each SRAM macro only in the cycles in which the macro is used. It is a layout of its own and not a respin. It was synthesized, placed, clocked and routed anew from B's RTL with a change to the TLB banks and the partial-walk cache, in the compact derivative's outline and notch, with its pins, macro places and supply grid (runs record 028, layout d). ``make views STEPPING=lp`` writes its views from ``build/flow_lp`` into ``build/views/lp``, and ``views/lp`` holds the committed small views and the manifest.
+
+The target checks the LEF against the low-power layout's DEF and the fast timing model against the slow one, as for the other parts, and compares the LEF with the committed compact abstract in size, every pin with its shapes and every obstruction. The two agree pin for pin, with 765 pins and 28 obstruction rectangles. A chip floorplanned for the compact derivative therefore takes either part in the same slot, and the pin and supply strap tables of `Compact derivative`_ hold for both.
+
+What differs from the compact derivative:
+
+* Macro clocks. A bank's 4 tag macros are clocked only when the bank has a command in GEN, and each data macro only when its way hits in CMP or a fill writes the bank. A lookup therefore reads the data macro of the hit way alone, on the MRG edge, and a miss reads none. The two cache macros are clocked only for a cache read or write. In the compact derivative, as in the released parts, a bank's eight macros share the bank's gate and the cache macros run on the free clock.
+* Netlist and clock tree. The netlist holds 25 clock gates instead of 4: the 4 bank register gates as before, 4 tag gates, 16 data gates and 1 cache gate. Each of the 21 macro gates is an ``ICGx4`` that takes the place of a leaf buffer in the tree, and every tag macro has a ``BUFx8`` of its own at its clock pin, behind the bank's tag gate. The test enable of every gate is ``scan_en``, and shift still never reads or writes a macro. The cells, instance names and clock tree are those of the low-power layout, so no ECO of B or of the compact derivative applies to it.
+* Function at the ports. It is B's, with ``CTRL`` bit 7 and the fill suppression, and software tells the part from A as it tells B from A. Each of the 12 runs of the locked testbench takes the same number of cycles on the low-power RTL as on B's (sign-off's bench check, against that of run 024), so the interface's cycle timing is unchanged. The first translation still comes 5 cycles after acceptance.
+
+The worst arcs of the low-power timing models, written from layout d of runs record 028, are given below against the compact's (`Compact derivative`_). They were read from the late timing groups of each Liberty file, those without an ``sdf_cond``, at the first point of every table, which is the least clock slew and output load for clock-to-output and the least clock and data slew for setup. The larger of the rise and fall values is taken, and the FF value is that of the port that is worst at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12 12
+
+   * - arc
+     - ports
+     - compact, SS (ps)
+     - low-power, SS (ps)
+     - compact, FF (ps)
+     - low-power, FF (ps)
+   * - clock-to-output, ``clk``
+     - ``req_ready``
+     - 453.8
+     - 510.2
+     - 256.4
+     - 279.8
+   * - clock-to-output, ``clk``
+     - ``xlat_*`` (233 pins)
+     - 484.2
+     - 565.0
+     - 261.5
+     - 309.8
+   * - clock-to-output, ``clk``
+     - ``l2_*`` (50 pins)
+     - 462.2
+     - 500.1
+     - 253.1
+     - 271.9
+   * - clock-to-output, ``pclk``
+     - ``apb_*`` (34 pins)
+     - 263.7
+     - 233.0
+     - 144.3
+     - 126.3
+   * - setup, ``clk``
+     - ``xlat_ready``
+     - 159.7
+     - 126.4
+     - 78.1
+     - 59.6
+   * - setup, ``pclk``
+     - ``apb_paddr[3]`` on the compact, ``apb_pwdata[7]`` on the low-power part
+     - 24.4
+     - 61.1
+     - 8.1
+     - 27.0
+
+The arcs are measured from the clock ports and include the clock tree. ``clk`` reaches the low-power part's port registers 44 to 55 ps later than the compact's, and ``pclk`` 32 to 33 ps earlier (tables below), which accounts for most of the change. On the worst clock-to-output arcs the FF values are 0.54 to 0.55 of the SS values. The slot and the pins are shared, but the arcs are not, so the top times its links with the models of the part that it takes.
+
+The clock latencies below are the earliest and latest sinks on the rising edge in the flow's final clock report on the extracted layout, for the compact layout of run 024 and layout d of runs record 028. On the low-power layout the earliest ``clk`` sink is cache macro 0 behind the cache gate, and the latest a way 3 data macro behind its data gate (bank 0's at the slow corner, bank 2's at the fast one). On the compact layout the earliest is a partial-walk cache register and the latest bank 3's way 0 data macro. Macro arrivals rest on the typical-only SRAM views and are estimates.
+
+.. list-table:: Clock insertion delay over all sinks (ps)
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - clock
+     - corner
+     - compact
+     - low-power
+   * - ``clk``
+     - slow
+     - 207.2 to 298.8
+     - 238.4 to 337.6
+   * - ``clk``
+     - fast
+     - 124.0 to 181.0
+     - 139.0 to 195.2
+   * - ``pclk``
+     - slow
+     - 117.1 to 139.6
+     - 88.2 to 107.6
+   * - ``pclk``
+     - fast
+     - 66.8 to 80.1
+     - 48.9 to 60.3
+
+The clock-tree check (``make checks-lp``) on the extracted layout gives the arrivals at the port registers and the macros below. The rows by macro kind come from the same extraction, read per clock pin in a timing session.
+
+.. list-table:: Clock insertion delay at port registers and macros (ps)
+   :header-rows: 1
+   :widths: 12 28 15 15 15 15
+
+   * - clock
+     - sinks
+     - compact, slow
+     - low-power, slow
+     - compact, fast
+     - low-power, fast
+   * - ``clk``
+     - 805 port registers
+     - 243 to 256
+     - 287 to 311
+     - 144 to 152
+     - 166 to 181
+   * - ``clk``
+     - 34 SRAM macros
+     - 254 to 299
+     - 273 to 338
+     - 153 to 181
+     - 158 to 195
+   * - ``clk``
+     - 16 tag macros
+     - 254 to 298
+     - 294 to 310
+     - 157 to 179
+     - 174 to 178
+   * - ``clk``
+     - 16 data macros
+     - 254 to 299
+     - 315 to 338
+     - 155 to 181
+     - 184 to 195
+   * - ``clk``
+     - 2 cache macros
+     - 260 to 261
+     - 273 to 274
+     - 153 to 154
+     - 158 to 159
+   * - ``pclk``
+     - 52 port registers
+     - 138 to 140
+     - 105 to 107
+     - 77 to 79
+     - 58 to 60
+
+The gated macros are clocked close to the port registers. At the slow corner the tag macros lie inside the registers' range, the data macros 4 to 26 ps after the latest register, where the compact's reached 42 ps after it, and the cache macros 14 ps before the earliest. The macro clocks spread over 65 ps against 45 ps on the compact, and the port registers over 24 ps against 13 ps.
+
+Layout d holds its spare cells in 184 groups on a pitch of 12.84 um, with 5 spare flops on ``clk`` and 4 on ``pclk`` on the chains. By the spares check (``make checks-lp``) the free spare cells make 3.51% of its cell area, the farthest row site lies 9.1 um from a group, and none of the spares is in use.
+
+Sign-off passed all 29 of its checks that apply to layout d (runs record 029). It puts the mean arrival of ``clk`` at the low-power part's port registers at 275.7 ps at SS, 204.5 ps at TT and 164.0 ps at FF, with 15.7 ps of port skew at SS, and that of ``pclk`` at 104.0, 74.6 and 57.9 ps. Against the compact derivative, ``clk`` arrives 43, 31 and 23 ps later at the three corners and ``pclk`` 27, 20 and 16 ps earlier. The top should clock its own registers on the block's links at these mean arrivals, which differ from the compact's although the slot is the same.
+
+The low-power derivative leaves +56.6 ps of setup slack at SS and +10.1 ps of hold slack at FF inside the block (run 029), against +46.3 and +12.6 ps by the flow's reports (runs record 028). Its limits ask for at least +6 ps of hold at FF, as for the released part, so that the top's flat run still finds no hold violation inside it.
+
+At the workload, sign-off puts the low-power derivative at 165.0 mW at TT, 25.8 mW (13.5%) below the compact derivative's 190.8 mW and within its limit of 175 mW. The split is read from the power check's per-instance report (runs records 027 and 029).
+
+.. list-table:: Power on the workload, by group (mW)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - group
+     - compact (run 027)
+     - low-power (run 029)
+   * - fixed macro power of the limits (32 x 3 mW, 2 x 5 mW)
+     - 106.00
+     - 106.00
+   * - tag macro clock pins
+     - 25.05
+     - 23.83
+   * - data macro clock pins
+     - 25.05
+     - 5.88
+   * - cache macro clock pins
+     - 5.98
+     - 0.75
+   * - macro leakage
+     - 4.38
+     - 4.38
+   * - clock tree, buffers and gates
+     - 6.63
+     - 6.56
+   * - registers
+     - 15.59
+     - 15.43
+   * - other cells
+     - 2.11
+     - 2.19
+   * - all
+     - 190.81
+     - 165.04
+
+.. list-table:: Static drop inside the low-power derivative and the share left to the chip, of 3% per rail (run 029)
+   :header-rows: 1
+   :widths: 10 22 46 22
+
+   * - rail
+     - block
+     - worst node
+     - chip
+   * - VDD
+     - 1.34% (9.4 mV)
+     - clock buffer ``clkbuf_2_0_0_clk``, at (69.77, 91.53) um
+     - 1.66%
+   * - VSS
+     - 0.70% (4.9 mV)
+     - bank 3's way 0 data macro, at (243.50, 75.50) um
+     - 2.30%
+
+Both rails stay within the limit of 1.65%, and the chip keeps more than the 1.35% on VDD that the released part leaves it. The drop on VDD is 0.04 points above the compact derivative's, because its worst node moved from a data macro to the logic below bank 0, where the cells did not change. The block's figures hold each of its 23 M9 straps per rail at the supply over its whole length, as for the compact derivative.

@@ -12,7 +12,7 @@ The low-power derivative (``pigfish_vtu_lp``) is the B function with each macro 
      - clock tree
      - global route, before and after repair
      - final, extracted
-     - clock latency at SS, least and most
+     - clock latency at SS after the tree stage, least and most
    * - a
      - first patch; each macro gate hung like a macro, behind a copy of the nearest leaf buffer, as the RTL's ``ICGx1``; a tag gate drives its four pins through one ``BUFx8``
      - +2.2, hold +14.8

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs, and 55,141 synthesized cells up to run 006, 55,022 from run 007). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``, and ``routing`` from run 007) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2 (35,036 um2 for the compact derivative), fillers aside.
+Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs, and 55,141 synthesized cells up to run 006, 55,022 from run 007). WNS and TNS are setup at SS in the functional mode and hold WNS is at FF, from the flow's final stage on extracted wires unless the stage reached says otherwise. Figures in brackets are sign-off's (``--only slack,electrical,clocks``, and ``routing`` from run 007) on the same layout. Every figure that touches an SRAM rests on its typical-only view and is an estimate. Overflow is that of the last global route, DRC the router's violations, and utilization that of cells, taps and SRAMs over the L of 40,137 um2 (35,036 um2 for the compact and low-power derivatives), fillers aside.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +276,43 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 0
      - as runs 011, 018 and 024
      - as runs 011, 018 and 024
+   * - `027 <027_compact_power_split.rst>`_
+     - 03e1e2e (layout 1627bf8)
+     - compact power split by instance, power check alone
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `028 <028_lp_start.rst>`_
+     - work tree before 8817589, then 8817589
+     - low-power layouts a to d, d to GDS
+     - +46.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 10,105
+     - 71.2% of the compact L
+   * - `029 <029_lp_signoff.rst>`_
+     - 8817589 (views eb22d54)
+     - low-power whole sign-off, PASS
+     - +46.3 (+56.6)
+     - 0
+     - +12.6 (+10.1)
+     - 0
+     - 0
+     - 10,105
+     - 71.2% of the compact L
+   * - `030 <030_ci_time_lp.rst>`_
+     - c658b66, clean clone
+     - CI, 27 of 27 steps passed in 3,037 s
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -

@@ -99,3 +99,28 @@ pigfish_vtu_fast,setup_slack_ns,0.037424
 pigfish_vtu_fast,synth_cells,55555
 pigfish_vtu_fast,timed_endpoints,53992
 pigfish_vtu_fast,wire_length_um,539786
+pigfish_vtu_lp,bench_credit_loop_cycles,1
+pigfish_vtu_lp,bench_cycles,9386
+pigfish_vtu_lp,bench_fill_drain_cycles,8
+pigfish_vtu_lp,bench_fill_resume_after_sweep_cycles,175
+pigfish_vtu_lp,bench_fill_resume_cycles,435
+pigfish_vtu_lp,bench_first_page_cycles,5
+pigfish_vtu_lp,bench_hit_pages_per_kcycle,3937
+pigfish_vtu_lp,bench_lanes,4
+pigfish_vtu_lp,bench_miss_walk_start_cycles,9
+pigfish_vtu_lp,bench_pwc_hit_walk_reads,8
+pigfish_vtu_lp,bench_pwc_miss_walk_reads,24
+pigfish_vtu_lp,cell_area_um2,10105
+pigfish_vtu_lp,core_area_um2,45152.7
+pigfish_vtu_lp,die_area_um2,45152.7
+pigfish_vtu_lp,excepted_endpoints,308
+pigfish_vtu_lp,exceptions,10
+pigfish_vtu_lp,hit_pages_per_lane_kcycle,984.25
+pigfish_vtu_lp,hold_slack_ns,0.0101
+pigfish_vtu_lp,max_delays_ns,0.9
+pigfish_vtu_lp,period_ns,0.9
+pigfish_vtu_lp,power_mw,165.039
+pigfish_vtu_lp,setup_slack_ns,0.056578
+pigfish_vtu_lp,synth_cells,55590
+pigfish_vtu_lp,timed_endpoints,53382
+pigfish_vtu_lp,wire_length_um,551008
