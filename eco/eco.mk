@@ -11,16 +11,25 @@ SIGNOFF_CONFIG_B := signoff/pigfish_vtu_b.toml
 $(B_DIR)/rtl.sums: flow-force
 	$(call input_sums,$(FROZEN_RTL_FILES) $(B_PATCH),)
 
-$(B_RTL_FILES) &: $(B_DIR)/rtl.sums
-	@rm -rf $(B_DIR)/patched && mkdir -p $(B_DIR)/patched $(B_DIR)/rtl
-	@cp -r rtl $(B_DIR)/patched/
-	@patch --quiet --batch --no-backup-if-mismatch -p1 -d $(B_DIR)/patched < $(B_PATCH)
-	@for file in $(B_DIR)/patched/rtl/*; do \
-		cmp -s $$file $(B_DIR)/rtl/$$(basename $$file) || cp $$file $(B_DIR)/rtl/; \
+# A patched copy of the frozen RTL: its folder, the patches in order, its
+# files and its name. A file of the copy is rewritten only when its content
+# changes.
+define patched_rtl
+	@rm -rf $(1)/patched && mkdir -p $(1)/patched $(1)/rtl
+	@cp -r rtl $(1)/patched/
+	@for patch in $(2); do \
+		patch --quiet --batch --no-backup-if-mismatch -p1 -d $(1)/patched < $$patch || exit 1; \
 	done
-	@rm -rf $(B_DIR)/patched
-	@touch $(B_RTL_FILES)
-	@echo "B RTL in $(B_DIR)/rtl"
+	@for file in $(1)/patched/rtl/*; do \
+		cmp -s $$file $(1)/rtl/$$(basename $$file) || cp $$file $(1)/rtl/; \
+	done
+	@rm -rf $(1)/patched
+	@touch $(3)
+	@echo "$(4) RTL in $(1)/rtl"
+endef
+
+$(B_RTL_FILES) &: $(B_DIR)/rtl.sums
+	$(call patched_rtl,$(B_DIR),$(B_PATCH),$(B_RTL_FILES),B)
 
 rtl-b: $(B_RTL_FILES)
 

@@ -72,6 +72,26 @@ proc tree_leaves {root} {
     return $leaves
 }
 
+# A macro's own clock buffer, named after the macro, between a clock net and
+# the macro's clock pin.
+proc clock_buffer {master pin input location} {
+    set block [ord::get_db_block]
+    set name "[string map {\\ "" . _ \[ _ \] _} [[$pin getInst] getName]]_clock"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [single_input $buffer] connect $input
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            $iterm connect $net
+        }
+    }
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
+
 foreach {inst root} $macro_roots {
     lassign [centre [clock_pin $inst]] pin_x pin_y
     set best ""
@@ -105,19 +125,7 @@ foreach {inst root} $macro_roots {
         [clock_pin $inst] connect $source
         continue
     }
-    set name "[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [single_input $buffer] connect $parent
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            $iterm connect $net
-        }
-    }
-    [clock_pin $inst] connect $net
-    $buffer setLocation {*}[$best getLocation]
-    $buffer setPlacementStatus PLACED
+    clock_buffer [$best getMaster] [clock_pin $inst] $parent [$best getLocation]
 }
 
 # A gate that clocks several macros drives each of them through a buffer at
@@ -128,21 +136,7 @@ foreach {inst root} $macro_roots {
     if {[llength $pins] < 2} continue
     set gated [[$inst findITerm GCLK] getNet]
     foreach pin $pins {
-        set name "[string map {\\ "" . _ \[ _ \] _} [[$pin getInst] getName]]_clock"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_gate_buffer] $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [single_input $buffer] connect $gated
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                $iterm connect $net
-            }
-        }
-        $pin disconnect
-        $pin connect $net
-        lassign [centre $pin] pin_x pin_y
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
+        clock_buffer [[ord::get_db] findMaster $::macro_gate_buffer] $pin $gated [centre $pin]
     }
 }
 global_connect

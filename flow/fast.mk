@@ -25,17 +25,7 @@ $(FAST_DIR)/rtl.sums: flow-force
 	$(call input_sums,$(FROZEN_RTL_FILES) $(FAST_PATCHES),)
 
 $(FAST_RTL_FILES) &: $(FAST_DIR)/rtl.sums
-	@rm -rf $(FAST_DIR)/patched && mkdir -p $(FAST_DIR)/patched $(FAST_DIR)/rtl
-	@cp -r rtl $(FAST_DIR)/patched/
-	@for patch in $(FAST_PATCHES); do \
-		patch --quiet --batch --no-backup-if-mismatch -p1 -d $(FAST_DIR)/patched < $$patch || exit 1; \
-	done
-	@for file in $(FAST_DIR)/patched/rtl/*; do \
-		cmp -s $$file $(FAST_DIR)/rtl/$$(basename $$file) || cp $$file $(FAST_DIR)/rtl/; \
-	done
-	@rm -rf $(FAST_DIR)/patched
-	@touch $(FAST_RTL_FILES)
-	@echo "fast grade RTL in $(FAST_DIR)/rtl"
+	$(call patched_rtl,$(FAST_DIR),$(FAST_PATCHES),$(FAST_RTL_FILES),fast grade)
 
 rtl-fast: $(FAST_RTL_FILES)
 

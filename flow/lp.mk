@@ -23,17 +23,7 @@ $(LP_DIR)/rtl.sums: flow-force
 	$(call input_sums,$(FROZEN_RTL_FILES) $(LP_PATCHES),)
 
 $(LP_RTL_FILES) &: $(LP_DIR)/rtl.sums
-	@rm -rf $(LP_DIR)/patched && mkdir -p $(LP_DIR)/patched $(LP_DIR)/rtl
-	@cp -r rtl $(LP_DIR)/patched/
-	@for patch in $(LP_PATCHES); do \
-		patch --quiet --batch --no-backup-if-mismatch -p1 -d $(LP_DIR)/patched < $$patch || exit 1; \
-	done
-	@for file in $(LP_DIR)/patched/rtl/*; do \
-		cmp -s $$file $(LP_DIR)/rtl/$$(basename $$file) || cp $$file $(LP_DIR)/rtl/; \
-	done
-	@rm -rf $(LP_DIR)/patched
-	@touch $(LP_RTL_FILES)
-	@echo "low-power RTL in $(LP_DIR)/rtl"
+	$(call patched_rtl,$(LP_DIR),$(LP_PATCHES),$(LP_RTL_FILES),low-power)
 
 rtl-lp: $(LP_RTL_FILES)
 
