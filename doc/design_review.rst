@@ -290,9 +290,9 @@ The low-power derivative's plan and limits were checked before its RTL was writt
      - The draft allowed a data stage of its own if MRG missed its time, at 6 cycles to the first translation. The released pipeline already takes 6 cycles when an op is accepted with one beat still queued after a one-cycle ``xlat_ready`` stall, since that beat stays ahead of the new op. With one more stage the op's first beat comes at cycle 7, and the locked testbench fails its bound of 6.
      - high
      - MRG closes within the five cycles. There is no extra stage, and time that MRG lacks is found in the placement of the crossbar against the data columns and in threshold choice.
-     - the locked testbench on the low-power RTL, with the cycle count of every run equal to B's and the first page at 5 cycles (``+test=stalls`` and ``+test=review`` at 6 under stalls); the sign-off bench and gatesim checks on its netlists
+     - the locked testbench on the low-power RTL, with the cycle count of every run equal to B's and the first page at 5 cycles (``+test=stalls`` and ``+test=review`` at 6 under stalls); the bench and gatesim checks of the whole sign-off, run 029 (SIGNOFF PASS), with the first page at 5 cycles
    * - P2
      - The draft opened only tag gates on an invalidation sweep. An invalidation by VMID or of all sweeps and clears the cache's two macros, which would then get no clock edge, so a later walk of that VMID would hit a stale guest-table entry and an op accepted after the invalidation would get a translation from before it.
      - high
      - An invalidation sweep opens every bank's tag gate and, for the kinds that name a VMID or all, the cache gate, and never a data gate. The cache gate's enable is the cache's own macro read or write enable.
-     - the locked testbench's invalidation runs (``+test=invalidate``, ``+test=random``) on the low-power RTL, and the macro clock edge check (*Pigfish-VTU own checks*, Macro clock edges), whose ``inv_vmid`` and ``inv_all`` scenarios count 128 and 64 cache edges
+     - the locked testbench's invalidation runs (``+test=invalidate``, ``+test=random``) on the low-power RTL and its netlists (run 029), and the macro clock edge check (*Pigfish-VTU own checks*, Macro clock edges), whose ``inv_vmid`` and ``inv_all`` scenarios count 128 and 64 cache edges

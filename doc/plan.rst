@@ -813,6 +813,8 @@ Sign-off's power check runs the workload of the locked testbench at 0.9 ns on th
      - 30.5 mW
      - 25.6 mW
 
+Sign-off measured 165.0 mW for the derivative on the workload (runs record 029), against 190.8 mW for the compact derivative and the goal of at most 175 mW. The macros' internal power fell from 56.1 to 30.5 mW, as the edge count foretold, and the clock tree, the registers and the other cells moved by less than 0.2 mW each. The estimate before the RTL was about 31 mW on the macro clock pins (*Pigfish-VTU design review*, Low-power derivative). Of the 30.5 mW that is left, 23.8 mW is the tag macros, whose four ways every lookup still reads.
+
 Limits, test and CI
 ~~~~~~~~~~~~~~~~~~~
 

@@ -52,6 +52,9 @@ The figures went into ``runs/signoff.csv`` under ``pigfish_vtu_lp``. Frozen, ant
    * - line and branch coverage
      - 99.8% and 99.5%
      - 99.8% and 99.5%
+   * - fill figures of the bench: walk start, fill resume, after a sweep, drain, walk reads on a cache miss and hit
+     - 9, 435, 175 and 8 cycles, 24 and 8 reads
+     - the same, as B's
    * - synthesized and placed cells
      - 55,590 and 69,098
      - 55,912 and 69,130
