@@ -717,12 +717,17 @@ The table gives each macro access of a bank around a fill gap: a lookup L1 that 
      - none
      -
    * - n+4
-     - next
-     -
+     - sweep read, set 0
+     - read, set 0, in every bank
      - the hit way read, set of L2
      - L2 in CMP
+   * - n+5
+     - sweep write, set 0
+     - write of the ways that the invalidation matches, in every bank
+     - none
+     - L2 in MRG; the sweep read in CMP matches
 
-L1 reads its data at the end of n+1, before the fill writes at the end of n+2, so it pairs the old tags with the old data. L2 reads the tags written by the fill and then the new data. The fill read always lies between a lookup's data read and the fill's write, so no data macro reads and writes on one edge, and a single-port macro never sees both. An invalidation sweep starts only after a fill gap that has begun, and its read and write cycles clock only the tag macros, so a lookup whose data read falls in the sweep's first cycle uses a data macro that the sweep does not touch.
+L1 reads its data at the end of n+1, before the fill writes at the end of n+2, so it pairs the old tags with the old data. L2 reads the tags written by the fill and then the new data. The fill read always lies between a lookup's data read and the fill's write, so no data macro reads and writes on one edge, and a single-port macro never sees both. The rows from n+4 show an invalidation accepted while L2 was in DEC, whose sweep takes GEN in the cycle after L2's group has left it. A sweep starts only after a fill gap that has begun, and its 128 read and write cycle pairs clock only the tag macros, so L2's data read in the sweep's first cycle uses a data macro that the sweep does not touch, and no data gate opens until the sweep ends.
 
 The interface specification's timing is unchanged. The first translation still comes 5 cycles after acceptance, and every run of the locked bench takes the same number of cycles on the low-power RTL as on B's.
 
@@ -734,6 +739,7 @@ The derivative takes the compact derivative's outline, notch, pins, macro places
 * Before global placement, every gate whose clock net reaches only macro clock pins is placed at the middle of those pins, half a cell width and 0.5 um into the bank channel, and held there through both global placements. A data gate stands beside its macro's clock pin, a tag gate at the middle of its column's four pins and the cache gate in the middle of the cache channel. Their enable logic gathers beside them. The floorplan check holds each such gate within 5 um of the middle of its pins.
 * The clock tree stage takes each macro gate off the tree while the tree is built, as it does with the released parts' macros, and hangs it back on the register tree beside the nearest leaf. A data gate or the cache gate takes the leaf driver's own input, so the gate stands in for a leaf buffer, and it is sized to ``ICGx4`` because a macro clock pin loads 25 fF. A tag gate drives a ``BUFx8`` at each of its four clock pins, 65 um apart along the column, and takes its clock one level higher in the tree to make up for that stage.
 * The bank's register gate and its registers stay on the tree as in the released parts.
+* The placer puts the new hit-mask registers (``res_way``, 4 a bank) by their fan-out, with no region of their own. On the layout of runs record 028 the twelve of banks 0 to 2 stand in their bank channels, and three of bank 3's stand 2 to 4 um left of its tag column, in the gap towards bank 2 and the output queue. They were left there, because the MRG path from the data macros through the way mux holds +75.6 ps.
 
 Budgets
 ~~~~~~~
