@@ -1,7 +1,7 @@
 Run 027: where the compact derivative's power goes
 ==================================================
 
-Before any RTL of the low-power derivative was written, the power of the compact derivative's final layout (runs record 024, layout commit 1627bf8, the release 1.2 layout) was split by instance. ``signoff run signoff/pigfish_vtu_compact.toml --only power --out build/signoff/compact_power`` ran the power check on that layout again on its own, with the workload run of the locked testbench at 0.9 ns. The split below is read from the check's per-instance report (``power/instances.tsv``) of the whole sign-off of run 024, on the same layout, and grouped by cell: the 34 macros by kind, the ICG cells, the clock tree's buffers (``clkbuf_*`` and the macros' own ``*_clock`` buffers), the registers and the rest. The limits add a fixed 3 mW for each 128x64 and 5 mW for each 64x256 macro, 106 mW in all, on top of the macros' Liberty power. Leakage is at the check's typical corner. Every macro figure rests on the typical-only SRAM views and is an estimate.
+Before any RTL of the low-power derivative was written, the power of the compact derivative's final layout (runs record 024, layout commit 1627bf8, the release 1.2 layout) was split by instance. ``signoff run signoff/pigfish_vtu_compact.toml --only power --out build/signoff/compact_power`` ran the power check on that layout again on its own, with the workload run of the locked testbench at 0.9 ns, and gave 190.81 mW, as the whole sign-off of run 024 did. The split below is read from that run's per-instance report (``power/instances.tsv``), whose groups equal those of run 024's report to the microwatt, and grouped by cell: the 34 macros by kind, the ICG cells, the clock tree's buffers (``clkbuf_*`` and the macros' own ``*_clock`` buffers), the registers and the rest. The limits add a fixed 3 mW for each 128x64 and 5 mW for each 64x256 macro, 106 mW in all, on top of the macros' Liberty power. Leakage is at the check's typical corner. Every macro figure rests on the typical-only SRAM views and is an estimate.
 
 .. list-table:: Power of the compact derivative on the workload (mW)
    :header-rows: 1
