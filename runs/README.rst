@@ -307,8 +307,8 @@ Each row is one run of the layout flow of ``pigfish_vtu`` at full size (34 SRAMs
      - 10,105
      - 71.2% of the compact L
    * - `030 <030_ci_time_lp.rst>`_
-     - c658b66, clean clone
-     - CI, 27 of 27 steps passed in 3,037 s
+     - c658b66 and e71cb2a, clean clones
+     - CI, 27 of 27 steps passed in 3,037 s beside a sign-off run and 2,502 s alone
      - not a layout run
      -
      -
