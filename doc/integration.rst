@@ -104,7 +104,6 @@ Clocks and resets
 
 * ``clk`` is the core clock (900 ps). ``pclk`` is the APB clock (10 ns), asynchronous to ``clk``. In scan shift both carry the 10 ns tester clock, in phase, and the paths between them are timed.
 * ``rst_n`` must be driven together with the resets of vector dispatch, the load-store queue and the L2 port, and held low for at least 8 ``clk`` cycles. ``presetn`` must be held low for at least 4 ``pclk`` cycles. Both are asynchronous at the pin and synchronized inside.
-* ``pclk`` must run for the core to leave reset, because ``req_ready`` waits for the control register to reach the core.
 
 The clock latencies below were measured on the extracted layout of run 011 by the clock-tree check (*Pigfish-VTU own checks*). Macro arrivals rest on the typical-only SRAM views and are estimates.
 
@@ -158,9 +157,9 @@ The block's port budgets are those of the specification's locked limits. Each is
    * - ``apb_*``
      - 4 ns of ``pclk``
      -
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``
      - 360 ps in the functional mode, 4 ns in shift
-     - ``scan_en`` is held at 0 in the functional mode
+     - ``scan_en`` is held by case analysis in both modes, so it is not timed and the timing models carry no arc for it
    * - ``rst_n``, ``presetn``
      - at most 900 ps to the first synchronizer stage
      - asynchronous, no hold requirement
@@ -170,7 +169,7 @@ Run 011 leaves +73.1 ps of setup slack at SS and +7.6 ps of hold slack at FF ins
 Bring-up
 --------
 
-* After ``rst_n`` the block clears its TLB and partial-walk cache, loads the control shadow and returns 16 credits, within 400 ``clk`` cycles. Dispatch counts credits from zero.
+* After ``rst_n`` the block clears its TLB and partial-walk cache, loads the control shadow and returns 16 credits, within 400 ``clk`` cycles. Dispatch counts credits from zero. ``pclk`` must run for the core to leave reset, because ``req_ready`` waits for the control register to reach the core. At other times ``pclk`` may stop, and the core keeps the last ``CTRL`` value that it received.
 * Load the context before the first op, and invalidate after every table change that must take effect.
 * A-stepping erratum: a walk that began before an invalidation can still install its translation after it. Software that must not see an old translation after changing a table waits until all ops issued before the change have completed, then invalidates. The B stepping needs no such wait.
 * The B stepping suppresses the fills of the walks in flight when an invalidation transfers. Their results still reach the ops that wait on them, and no new walk starts until they have ended. Misses after an invalidation can therefore wait longer in B than in A.
@@ -323,9 +322,9 @@ What differs from the B stepping:
    * - ``apb_*``
      - 4 ns of ``pclk``
      -
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``
      - 320 ps in the functional mode, 4 ns in shift
-     - ``scan_en`` is held at 0 in the functional mode
+     - ``scan_en`` is held by case analysis in both modes, so it is not timed and the timing models carry no arc for it
    * - ``rst_n``, ``presetn``
      - at most 800 ps to the first synchronizer stage
      - asynchronous, no hold requirement

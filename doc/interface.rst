@@ -34,7 +34,7 @@ Ports
      - request link
    * - ``req_tag[7:0]``
      - in
-     - op tag, returned with each of its translations
+     - op tag, returned with each of its translations. The unit only returns the tag, so ops in flight may share one
    * - ``req_vaddr[47:0]``
      - in
      - guest virtual address of element 0
@@ -132,7 +132,7 @@ A well-formed op touches ``P`` distinct pages, numbered by a page index ``k`` fr
 * When ``|stride|`` is below 4096, consecutive elements are never more than one page apart, so the op touches every page between the pages of its first and last elements. Page ``k`` is ``vpn(a(0)) + k`` for a stride of zero or more, and ``vpn(a(0)) - k`` for a negative stride (modulo 2^36). With ``off`` the page offset of ``a(0)`` (or ``4095 - off`` for a negative stride), ``P = ((off + (count-1) * |stride|) >> 12) + 1``.
 * When ``|stride|`` is 4096 or more, every element has its own page. ``P = count`` and page ``k`` is ``vpn(a(k))``.
 
-Each page of a well-formed op gets exactly one translation. Exactly one translation of each op has ``xlat_last`` set, and it is the last one of the op on the port. The pages of one op may come in any order and in any number of beats.
+Each page of a well-formed op gets exactly one translation. Exactly one translation of each op has ``xlat_last`` set, and it is the last one of the op on the port. Within that beat it is the highest-numbered lane of the op. The pages of one op may come in any order and in any number of beats.
 
 Translations
 ------------
@@ -217,14 +217,14 @@ Replacement
 
 The TLB holds a page in bank ``vpn[1:0]``, set ``vpn[8:2]``, in one of 4 ways. The partial-walk cache holds a guest table page in set ``gpa[5:0]``, in one of 4 ways. Both choose the way of a new entry in the same order: the way that already holds the same page (for the TLB, same tag and VMID, and same ASID unless either entry is global), else the lowest-numbered invalid way, else the pseudo-LRU victim. A TLB fill that matches several ways writes the lowest and invalidates the others, so a page is never held twice.
 
-Each set keeps a 3-bit tree. Bit 0 names the less recent pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 the less recent of ways 0 and 1, and bit 2 the less recent of ways 2 and 3. The victim is the less recent way of the less recent pair. A TLB hit, a cache hit and every fill written make their way the most recent. The tree is 0 after reset. The replacement order is visible only through which pages later miss, in the L2 reads and the counters.
+Each set keeps a 3-bit tree. Bit 0 names the less recent pair (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 the less recent of ways 0 and 1, and bit 2 the less recent of ways 2 and 3. The victim is the less recent way of the less recent pair. A TLB hit, a cache hit and every fill written make their way the most recent. The tree is 0 after reset. Invalidations leave the trees unchanged. The replacement order is visible only through which pages later miss, in the L2 reads and the counters.
 
 Context
 -------
 
 The context (``vmid``, ``asid``, ``groot``, ``hroot``) is loaded by a transfer on the context link and holds until the next one. After ``rst_n`` it is all zeros.
 
-A context change is a barrier. After ``ctx_valid`` rises, ``req_ready`` goes low from the second cycle on at the latest, and ``ctx_ready`` rises once no op, walk or sweep is left and ``req_ready`` is low. An op accepted before the context transfer is translated in the old context. The new context applies to ops accepted after the transfer. Dispatch must present ops of the new context only after the transfer. ``ctx_ready`` stays high only in the cycles in which those conditions hold.
+A context change is a barrier. After ``ctx_valid`` rises, ``req_ready`` goes low from the second cycle on at the latest, and ``ctx_ready`` rises once no op, walk or sweep is left and ``req_ready`` is low. ``ctx_ready`` is high only in a cycle in which ``req_ready`` is low and was low in the cycle before, and never before the second cycle after ``ctx_valid`` rises. Outside the reset sequence, and unless an invalidation transfers meanwhile (``ctx_ready`` then also waits for its sweep), it rises at the latest in the second cycle after the beat that carries the last translation of the earlier ops is accepted, or in the third cycle after ``ctx_valid`` rises if that is later. An op accepted before the context transfer is translated in the old context. The new context applies to ops accepted after the transfer. Dispatch must present ops of the new context only after the transfer. ``ctx_ready`` stays high only in the cycles in which those conditions hold.
 
 Invalidation
 ------------
@@ -267,13 +267,15 @@ B stepping. When an invalidation transfers while any walk is in flight, the unit
 * No result is written into the TLB, and no host translation of a guest table page into the partial-walk cache.
 * No walk starts, and missed pages stay marked.
 
-Suppression ends in the first cycle in which no walk is in flight, and a walk can start in the next cycle. Because no walk starts while it lasts, it only waits for the walks in flight at the transfer. These make no cache lookup until the sweep ends, so suppression ends at the latest one walk's time after the sweep. An invalidation that transfers while suppression lasts extends it in the same way.
+Suppression ends in the first cycle in which no walk is in flight, and a walk can start in the next cycle, with its first read 6 cycles later at the earliest. Because no walk starts while it lasts, it only waits for the walks in flight at the transfer. These make no cache lookup until the sweep ends, so suppression ends at the latest one walk's time after the sweep. An invalidation that transfers while suppression lasts extends it in the same way. How long after the last L2 response of the walks in flight at the transfer, and after the end of the sweep, a new walk makes its first read is free: their results must first be taken into fill-return beats, which wait for room in front of the translation port, and a page that waits is offered to the walker again only in its turn among the waiting pages.
 
 This note bounds neither a walk's time nor the L2's response time, which may be any delay, so the wait of a miss after an invalidation has no bound in cycles. In walks, a missed page waits at most until the sweep has ended and every walk in flight at the transfer has delivered its result, and then for a slot as at any other time. For an L2 that keeps ``l2_req_ready`` high and answers every read within ``R`` cycles of the request's transfer, the walker's own steps give a bound:
 
 * A read takes at most ``R + 10`` cycles. It waits up to 7 cycles behind the requests of other slots, takes 1 to send the request, ``R`` for the L2 and 2 to take the response.
 * A walk makes at most 24 reads and 4 cache lookups of 4 cycles each. While suppression lasts, the lookups of the other walks in flight add at most 28 x 4 cycles.
 * A walk in flight at the transfer therefore ends its reads and lookups within ``24 (R + 10) + 128`` cycles after the sweep (656 cycles for ``R = 12``). Suppression ends when, in addition, the results of these walks have been taken into fill-return beats, one result at a time, as the output queue accepts them.
+
+These steps leave out the time from an op's acceptance to its walk's first read and the time from the walk's last response to its translation on the port. Both depend on the other ops, walks and fills in the unit and are free. In a unit with no other op, walk or invalidation, and with ``xlat_ready`` and ``l2_req_ready`` high, an op whose page 0 misses has the walk of that page request its first read 15 cycles after the op's acceptance, and the translation is on the port 6 cycles after the walk's last response.
 
 Credits
 -------
@@ -283,12 +285,12 @@ The pending-vector table holds 16 ops. An op takes an entry when it is accepted 
 L2 port
 -------
 
-The walk sequencer reads 8-byte table entries through the L2 port. ``l2_req_id`` names the walk slot (0 to 7), and each slot has at most one read outstanding, so at most 8 reads are outstanding. Responses may come in any order and after any delay, each with the id of its read. ``l2_rsp_ready`` is high whenever ``rst_n`` is not in effect. A response with an id that has no read outstanding is dropped. The unit reads table entries only and never writes.
+The walk sequencer reads 8-byte table entries through the L2 port. ``l2_req_id`` names the walk slot (0 to 7), and each slot has at most one read outstanding, so at most 8 reads are outstanding. Responses may come in any order and after any delay, each with the id of its read. ``l2_rsp_ready`` is high from two cycles after the reset ends until a reset next takes effect. A read is outstanding from the cycle after its request transfers until its response transfers. A response with an id that has no read outstanding is dropped. The unit reads table entries only and never writes.
 
 APB registers
 -------------
 
-The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready`` is low in the first access cycle and high in the second, which ends the transfer. The one exception is a write to ``CTRL`` while ``CTRL_BUSY`` is 1, which keeps ``apb_pready`` low until ``CTRL_BUSY`` has fallen and then completes one cycle later. ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is high. ``apb_pprot`` is ignored. Writes honour ``apb_pstrb``. Addresses are byte addresses with bits 1:0 ignored.
+The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready`` is low in the first access cycle and high in the second, which ends the transfer. There are two exceptions. A write to ``CTRL`` while ``CTRL_BUSY`` is 1 keeps ``apb_pready`` low until ``CTRL_BUSY`` has fallen and then completes one cycle later. A transfer under way when ``presetn`` ends completes after it, with more than one wait state (see Resets). ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is high. ``apb_pprot`` is ignored. Writes honour ``apb_pstrb``. Addresses are byte addresses with bits 1:0 ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -346,7 +348,7 @@ The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready
    * - 1
      - ``FILL_DIS``
      - A, B
-     - walk results are delivered but not written into the TLB
+     - walk results are delivered but not written into the TLB. Partial-walk cache fills are written as usual
    * - 7
      - ``PWC_MISS``
      - B
@@ -356,7 +358,7 @@ The other bits read 0 and ignore writes. Every bit is written from byte 0 of ``a
 
 An access to any other address, or a write to a read-only register, completes with ``apb_pslverr`` high, reads 0 and changes nothing.
 
-``CTRL`` is kept in the ``pclk`` domain and copied to a core shadow by a handshake. The core acts on the shadow. A write takes effect in the core within 8 ``pclk`` cycles after its transfer, and ``CTRL_BUSY`` reads 1 until the handshake has ended. Because a write waits while ``CTRL_BUSY`` is 1, the core sees every value written, in order.
+``CTRL`` is kept in the ``pclk`` domain and copied to a core shadow by a handshake. The core acts on the shadow. A write to ``CTRL`` or ``SNAP`` acts in the core from the end of its last access cycle with ``apb_pready`` low (its first access cycle, unless it waits for ``CTRL_BUSY``), which can be before its transfer ends. A ``CTRL`` write takes effect in the core within 8 ``pclk`` cycles after its transfer, and ``CTRL_BUSY`` reads 1 until the handshake has ended: it falls at most 4 ``pclk`` cycles after the write's transfer, unless ``presetn`` takes effect first. Where the core reset has left the shadow stale, ``CTRL_BUSY`` rises again a cycle later, as ``CTRL`` is sent again (see Resets). A write with ``apb_pstrb[0]`` = 0 changes no bit, but still sends ``CTRL`` to the core and sets ``CTRL_BUSY``. Because a write waits while ``CTRL_BUSY`` is 1, the core sees every value written, in order.
 
 Software tells the steppings apart by writing ``CTRL`` with bit 7 set and reading it back. The B stepping reads 1 and the A stepping reads 0. The write keeps bits 0 and 1 at the values they should have. In B it makes every cache lookup miss, so it should be made while nothing depends on the partial-walk cache (after reset, before the first op), or bit 7 should be cleared again afterwards.
 
@@ -387,20 +389,21 @@ The counters are 32 bits wide, run in the core domain while ``COUNT_EN`` is 1 in
 Resets
 ------
 
-``rst_n`` resets the core domain, together with the unit's partners on ``clk`` (vector dispatch, the load-store queue and the L2 port), so no response to a read from before the reset arrives after it. It takes effect two ``clk`` edges after the pin falls, when its synchronizer asserts, and all work in flight is then dropped without translations or credits. ``rst_n`` must be low for at least 8 ``clk`` cycles. Because these outputs come from registers, ``req_ready``, ``ctx_ready``, ``inv_ready``, ``xlat_valid``, ``disp_credit_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` fall at the first edge after the synchronizer asserts (the third edge after the pin falls) and stay 0 while the reset is in effect. A transfer in the cycles before that edge belongs to the work that the reset drops, and the partners reset by the same pin drop it too.
+``rst_n`` resets the core domain, together with the unit's partners on ``clk`` (vector dispatch, the load-store queue and the L2 port), so no response to a read from before the reset arrives after it. It takes effect two ``clk`` edges after the pin falls, when its synchronizer asserts, and all work in flight is then dropped without translations or credits. The reset ends at the second ``clk`` edge after the pin rises. ``rst_n`` must be low for at least 8 ``clk`` cycles. Because these outputs come from registers, ``req_ready``, ``ctx_ready``, ``inv_ready``, ``xlat_valid``, ``disp_credit_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` fall at the first edge after the synchronizer asserts (the third edge after the pin falls) and stay 0 while the reset is in effect. A transfer in the cycles before that edge belongs to the work that the reset drops, and the partners reset by the same pin drop it too.
 
-After ``rst_n`` rises, the unit first clears every TLB and partial-walk cache entry, which takes about 130 cycles, and waits until the core shadow of ``CTRL`` has been loaded from the ``pclk`` domain. It then returns 16 credits and raises ``req_ready``, ``ctx_ready`` is allowed to rise, and ``inv_ready`` follows its rules. All of this ends within 400 ``clk`` cycles of ``rst_n`` rising, provided ``pclk`` runs and ``presetn`` is high. ``l2_rsp_ready`` rises two cycles after the reset ends.
+After ``rst_n`` rises, the unit first clears every TLB and partial-walk cache entry, which takes about 130 cycles, and waits until the core shadow of ``CTRL`` has been loaded from the ``pclk`` domain. It then returns 16 credits and raises ``req_ready``, ``ctx_ready`` is allowed to rise, and ``inv_ready`` follows its rules. All of this ends within 400 ``clk`` cycles of ``rst_n`` rising, provided ``pclk`` runs and ``presetn`` is high. At other times ``pclk`` may stop, and the core keeps the last ``CTRL`` value that it received. ``l2_rsp_ready`` rises two cycles after the reset ends.
 
-``presetn`` resets the APB registers: ``CTRL``, ``STATUS`` and the snapshot registers return to 0. It takes effect two ``pclk`` edges after the pin falls and must be low for at least 4 ``pclk`` cycles. While it is in effect, ``apb_pready`` is 0 and no APB transfer completes. A transfer in progress when it takes effect is dropped, and the requester must start it again. After ``presetn`` the ``pclk`` domain sends ``CTRL`` (now 0) to the core shadow, so the core returns to ``CTRL`` = 0 within 12 ``pclk`` cycles while it keeps running. A snapshot in progress is abandoned.
+``presetn`` resets the APB registers: ``CTRL``, ``STATUS`` and the snapshot registers return to 0. It takes effect two ``pclk`` edges after the pin falls, ends at the second ``pclk`` edge after the pin rises, and must be low for at least 4 ``pclk`` cycles. ``apb_pready`` comes from a register, so it falls at the third edge after the pin falls, one edge after the reset takes effect, and a transfer can still complete at that edge; what it wrote is then cleared by the reset. From that edge until the reset ends, ``apb_pready`` is 0 and no transfer completes or acts. A transfer under way when the reset ends completes after it, with more than one wait state. A requester that drops its transfer in the reset must start it again. After ``presetn`` the ``pclk`` domain sends ``CTRL`` (now 0) to the core shadow, so the core returns to ``CTRL`` = 0 within 12 ``pclk`` cycles while it keeps running. A snapshot in progress is abandoned.
 
 A reset of one domain alone leaves the other domain running. After ``rst_n`` alone, ``CTRL`` keeps its value in the ``pclk`` domain and is sent again to the core shadow before ``req_ready`` rises, so the core never runs with a shadow that disagrees with ``CTRL``. The snapshot registers keep their values, and a snapshot requested during the reset completes after it with counters of 0. After ``presetn`` alone, the core keeps its work and counters, and only ``CTRL`` changes, as above.
 
 Performance
 -----------
 
-These hold while ``xlat_ready`` is high and no reset, invalidation or context change is pending.
+These hold while no reset, invalidation or context change is pending, and, but for the stall rule, while ``xlat_ready`` is high.
 
-* An op is accepted in any cycle in which a pending-vector table entry is free and earlier ops leave room. ``req_ready`` is low while more than one beat waits for the port, so a stalled port holds off new ops instead of queueing them, and an op touching ``P`` pages, all of them hits, takes ``ceil(P / LANES)`` cycles of lookup. A sustained stream of ops whose pages all hit reaches ``LANES`` pages a cycle when every op touches a multiple of ``LANES`` pages and its strides cause no bank conflicts (a stride below 4096 never does).
+* An op is accepted in any cycle in which a pending-vector table entry is free and earlier ops leave room. An op touching ``P`` pages, all of them hits, takes ``ceil(P / LANES)`` cycles of lookup. A sustained stream of ops whose pages all hit reaches ``LANES`` pages a cycle when every op touches a multiple of ``LANES`` pages and its strides cause no bank conflicts (a stride below 4096 never does).
+* A stalled port (``xlat_valid`` high, ``xlat_ready`` low) holds off new ops instead of queueing them. Take the ops accepted in the stall or in the four cycles before it whose page 0 hits, or that are malformed. ``req_ready`` can be high at the latest in the fourth cycle after the second of them is accepted, and is low from the fifth until the stall ends, so at most six of them are accepted in the stall. For such ops accepted in the stall's first two cycles and none in the four before, its sixth cycle is the last in which ``req_ready`` can be high. Ops whose pages all miss have no translation before their walks end. While no op in flight has a translation left to send other than those of its walks, they go on being accepted for as long as the stall lasts, while a pending-vector table entry is free.
 * The first translation of an op whose page 0 hits, or of a malformed op, is on the port 5 cycles after its acceptance, and never later than 6. Each cycle in which ``xlat_valid`` is high and ``xlat_ready`` low, from its acceptance cycle on, may add one cycle to that bound.
 * ``disp_credit_valid`` is high in the cycle after the beat that carries an op's last translation is accepted.
 * Translations of missed pages are delivered when their walks end, behind first beats of newly accepted ops, and the unit opens gaps in acceptance so that none waits for ever.
@@ -431,7 +434,7 @@ Conflicts and order
    * - a context change with work in flight
      - ``ctx_ready`` waits for the work to finish. No translation of an old-context op uses the new context.
    * - an APB write of ``CTRL`` while the core acts on it
-     - The core switches to the new value at one clock edge. Lookups, walks and fills in flight at that edge use the value in force when they test it. Which ops see the new value is free, within the 8 ``pclk`` cycles of its transfer.
+     - The core switches to the new value at one clock edge. Lookups, walks and fills in flight at that edge use the value in force when they test it. Which ops see the new value is free, from the end of the write's last access cycle with ``apb_pready`` low to 8 ``pclk`` cycles after its transfer.
    * - an APB snapshot while counters change
      - All four counters are copied at the same core edge. Which events fall before the snapshot is free.
    * - a pending-vector table that is full
@@ -442,4 +445,4 @@ Conflicts and order
 Scan
 ----
 
-``scan_en`` = 1 shifts the 16 chains, each from ``scan_in[c]`` to ``scan_out[c]``, with ``clk`` and ``pclk`` driven by the tester at 10 ns in phase. Chains are balanced within 10 flops and may pass from the ``clk`` domain to the ``pclk`` domain through a lockup latch. Memories are never written while ``scan_en`` is 1. ``scan_out`` is 0 in functional operation of the RTL, because the chains are inserted in the layout.
+``scan_en`` = 1 shifts the 16 chains, each from ``scan_in[c]`` to ``scan_out[c]``, with ``clk`` and ``pclk`` driven by the tester at 10 ns in phase. Chains are balanced within 10 flops and may pass from the ``pclk`` domain to the ``clk`` domain through a lockup latch. Memories are never written while ``scan_en`` is 1. ``scan_out`` is 0 in functional operation of the RTL, because the chains are inserted in the layout.

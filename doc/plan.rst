@@ -152,7 +152,7 @@ Miss, fill and invalidation
 ---------------------------
 
 * MRG marks a missed page in its entry's missed-page mask. The table picks one marked page a cycle, recomputes its page number from the entry's address, stride and page index, and offers it to the walker, which joins it to an open slot walking the same page, gives it a free slot, or refuses it (the page stays marked). Misses never stop GEN.
-* A slot reads the partial-walk cache for each guest table page, walks the host tables on a miss, and fills the cache. It has at most one read outstanding, and ``l2_rsp_ready`` is high outside reset. A response for a slot with nothing outstanding is dropped.
+* A slot reads the partial-walk cache for each guest table page, walks the host tables on a miss, and fills the cache. It has at most one read outstanding, and ``l2_rsp_ready`` is high from two cycles after the core reset ends until a reset next takes effect. A response for a slot with nothing outstanding is dropped.
 * The walker decides walk faults only and keeps the merged permissions. Each waiter's own load, store and privilege check is made when its fill-return beat is built, as in MRG, so a load and a store that share a walk each get their own result.
 * A finished walk keeps its result in its slot until every waiter has its beat and the fill step has ended: written, not written for a walk fault or ``FILL_DIS``, or (B stepping) suppressed.
 * A fill drops ``req_ready`` for two cycles and uses the two GEN slots that this frees to read the set and write the way that holds the same page, else an invalid way, else the pseudo-LRU victim. A page is never held twice.
