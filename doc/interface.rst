@@ -224,7 +224,7 @@ Context
 
 The context (``vmid``, ``asid``, ``groot``, ``hroot``) is loaded by a transfer on the context link and holds until the next one. After ``rst_n`` it is all zeros.
 
-A context change is a barrier. After ``ctx_valid`` rises, ``req_ready`` goes low from the second cycle on at the latest, and ``ctx_ready`` rises once no op, walk or sweep is left and ``req_ready`` is low. ``ctx_ready`` is high only in a cycle in which ``req_ready`` is low and was low in the cycle before, and never before the second cycle after ``ctx_valid`` rises. Outside the reset sequence, and unless an invalidation transfers meanwhile (``ctx_ready`` then also waits for its sweep), it rises at the latest in the second cycle after the beat that carries the last translation of the earlier ops is accepted, or in the third cycle after ``ctx_valid`` rises if that is later. An op accepted before the context transfer is translated in the old context. The new context applies to ops accepted after the transfer. Dispatch must present ops of the new context only after the transfer. ``ctx_ready`` stays high only in the cycles in which those conditions hold.
+A context change is a barrier. After ``ctx_valid`` rises, ``req_ready`` goes low from the second cycle on at the latest, and ``ctx_ready`` rises once no op, walk or sweep is left and ``req_ready`` is low. ``ctx_ready`` is high only in a cycle in which ``req_ready`` is low and was low in the cycle before, and in which ``ctx_valid`` was high two cycles before. Outside the reset sequence, and unless an invalidation transfers meanwhile (``ctx_ready`` then also waits for its sweep), it rises at the latest in the second cycle after the beat that carries the last translation of the earlier ops is accepted, or in the third cycle after ``ctx_valid`` rises if that is later. An op accepted before the context transfer is translated in the old context. The new context applies to ops accepted after the transfer. Dispatch must present ops of the new context only after the transfer. ``ctx_ready`` stays high only in the cycles in which those conditions hold.
 
 Invalidation
 ------------
@@ -290,7 +290,7 @@ The walk sequencer reads 8-byte table entries through the L2 port. ``l2_req_id``
 APB registers
 -------------
 
-The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready`` is low in the first access cycle and high in the second, which ends the transfer. There are two exceptions. A write to ``CTRL`` while ``CTRL_BUSY`` is 1 keeps ``apb_pready`` low until ``CTRL_BUSY`` has fallen and then completes one cycle later. A transfer under way when ``presetn`` ends completes after it, with more than one wait state (see Resets). ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is high. ``apb_pprot`` is ignored. Writes honour ``apb_pstrb``. Addresses are byte addresses with bits 1:0 ignored.
+The APB4 slave runs on ``pclk``. Every transfer has one wait state: ``apb_pready`` is low in the first access cycle and high in the second, which ends the transfer. There are two exceptions. A write to ``CTRL`` while ``CTRL_BUSY`` is 1 keeps ``apb_pready`` low until ``CTRL_BUSY`` has fallen and then completes one cycle later. A transfer that begins while ``presetn`` is low completes after the reset ends, with more than one wait state (see Resets). ``apb_prdata`` and ``apb_pslverr`` are valid while ``apb_pready`` is high. ``apb_pprot`` is ignored. Writes honour ``apb_pstrb``. Addresses are byte addresses with bits 1:0 ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -393,7 +393,7 @@ Resets
 
 After ``rst_n`` rises, the unit first clears every TLB and partial-walk cache entry, which takes about 130 cycles, and waits until the core shadow of ``CTRL`` has been loaded from the ``pclk`` domain. It then returns 16 credits and raises ``req_ready``, ``ctx_ready`` is allowed to rise, and ``inv_ready`` follows its rules. All of this ends within 400 ``clk`` cycles of ``rst_n`` rising, provided ``pclk`` runs and ``presetn`` is high. At other times ``pclk`` may stop, and the core keeps the last ``CTRL`` value that it received. ``l2_rsp_ready`` rises two cycles after the reset ends.
 
-``presetn`` resets the APB registers: ``CTRL``, ``STATUS`` and the snapshot registers return to 0. It takes effect two ``pclk`` edges after the pin falls, ends at the second ``pclk`` edge after the pin rises, and must be low for at least 4 ``pclk`` cycles. ``apb_pready`` comes from a register, so it falls at the third edge after the pin falls, one edge after the reset takes effect, and a transfer can still complete at that edge; what it wrote is then cleared by the reset. From that edge until the reset ends, ``apb_pready`` is 0 and no transfer completes or acts. A transfer under way when the reset ends completes after it, with more than one wait state. A requester that drops its transfer in the reset must start it again. After ``presetn`` the ``pclk`` domain sends ``CTRL`` (now 0) to the core shadow, so the core returns to ``CTRL`` = 0 within 12 ``pclk`` cycles while it keeps running. A snapshot in progress is abandoned.
+``presetn`` resets the APB registers: ``CTRL``, ``STATUS`` and the snapshot registers return to 0. It takes effect two ``pclk`` edges after the pin falls, ends at the second ``pclk`` edge after the pin rises, and must be low for at least 4 ``pclk`` cycles. ``apb_pready`` comes from a register, so it falls at the third edge after the pin falls, one edge after the reset takes effect, and a transfer can still complete at that edge; what it wrote is then cleared by the reset. From that edge until the reset ends, ``apb_pready`` is 0 and no transfer completes or acts. A transfer that begins while the pin is low completes after the reset ends, with more than one wait state. A requester that drops its transfer in the reset must start it again. After ``presetn`` the ``pclk`` domain sends ``CTRL`` (now 0) to the core shadow, so the core returns to ``CTRL`` = 0 within 12 ``pclk`` cycles while it keeps running. A snapshot in progress is abandoned.
 
 A reset of one domain alone leaves the other domain running. After ``rst_n`` alone, ``CTRL`` keeps its value in the ``pclk`` domain and is sent again to the core shadow before ``req_ready`` rises, so the core never runs with a shadow that disagrees with ``CTRL``. The snapshot registers keep their values, and a snapshot requested during the reset completes after it with counters of 0. After ``presetn`` alone, the core keeps its work and counters, and only ``CTRL`` changes, as above.
 
